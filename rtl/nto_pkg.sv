@@ -40,4 +40,19 @@ package nto_pkg;
   localparam int QPS_SQID_LSB   = 32;      // 47:32
   localparam int QPS_ENABLE_BIT = 48;
 
+  // CONTEXT WORD, one per LID
+  localparam int CTX_W        = 192;
+  localparam int CTX_CID_LSB  = 0;         // 15:0 remote CID
+  localparam int CTX_QP_LSB   = 16;        // 23:16
+  localparam int CTX_RBUF_LSB = 24;        // 35:24
+  localparam int CTX_ADDR_LSB = 36;        // 99:36 SGL address for reads, dwords 3:2 otherwise
+  localparam int CTX_KEY_LSB  = 100;       // 131:100
+  localparam int CTX_LEN_LSB  = 132;       // 155:132 transfer length
+  localparam int CTX_DIR_LSB  = 156;       // 157:156 opcode bits 1:0
+  localparam int CTX_SLOT_LSB = 158;       // 163:158 capsule slot
+
+  // FIXED LATENCIES BETWEEN UNITS
+  localparam int QP_RSP_LATENCY  = 2;      // request accepted in cycle t, response registered in t+2
+  localparam int CTX_RSP_LATENCY = 2;
+
 endpackage

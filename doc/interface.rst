@@ -1,0 +1,689 @@
+Appledore-NTO interface
+=======================
+
+Appledore-NTO terminates NVMe over RDMA for one 200 Gb/s port. It takes command
+capsules from the RDMA transport, gives each command a local identifier (LID)
+and a 128 KB staging slot, and submits a rewritten submission queue entry (SQE)
+to the NVMe queue engine. When the engine returns the completion queue entry
+(CQE), the block sends the read data to the host with an RDMA WRITE where
+needed, sends the response capsule and frees the LID.
+
+This document is the specification of everything that can be seen at the ports
+and registers. A testbench written from it must pass on the RTL.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - every ``tp_`` and ``nq_`` port, the registers and the command flow
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - every ``ring_`` port
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
+synchronized into its own domain and released two clock cycles after the pin.
+Every port is sampled on the rising edge of its clock. ``scan_en`` must be low
+in functional operation, and ``scan_in`` is then ignored.
+
+Ports
+-----
+
+All streams use a valid/ready handshake. A transfer takes place in a cycle in
+which valid and ready are both high. The block keeps an output valid and its
+data stable until the transfer, except when a reset of its domain withdraws it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``tp_cap_valid``, ``tp_cap_ready``
+     - in, out
+     - 1
+     - Command capsule stream, two beats per capsule
+   * - ``tp_cap_data``
+     - in
+     - 256
+     - Beat 0 carries SQE dwords 0 to 7, beat 1 dwords 8 to 15. Dword k of a
+       beat is in bits 32k+31 to 32k.
+   * - ``tp_cap_last``
+     - in
+     - 1
+     - High on the last beat of a capsule
+   * - ``tp_cap_qp``
+     - in
+     - 8
+     - Queue pair, sampled with beat 0
+   * - ``tp_cap_rbuf``
+     - in
+     - 12
+     - Receive buffer, sampled with beat 0, returned in the response SEND
+   * - ``tp_wr_valid``, ``tp_wr_ready``
+     - out, in
+     - 1
+     - Work requests to the transport, one per beat
+   * - ``tp_wr_data``
+     - out
+     - 256
+     - RDMA READ, RDMA WRITE or SEND (see Work requests)
+   * - ``tp_wc_valid``, ``tp_wc_ready``
+     - in, out
+     - 1
+     - Work completions from the transport
+   * - ``tp_wc_tag``
+     - in
+     - 16
+     - Tag of the completed request: generation in bits 15:10, LID in 9:0
+   * - ``tp_wc_kind``
+     - in
+     - 1
+     - 0 for an RDMA READ, 1 for a SEND
+   * - ``tp_wc_error``
+     - in
+     - 1
+     - The request failed
+   * - ``nq_sqe_valid``, ``nq_sqe_ready``
+     - out, in
+     - 1
+     - Submission entries to the NVMe queue engine
+   * - ``nq_sqe_data``
+     - out
+     - 512
+     - The rewritten SQE, dword k in bits 32k+31 to 32k
+   * - ``nq_sqe_sq``
+     - out
+     - 7
+     - Local submission queue of the entry
+   * - ``nq_cqe_valid``, ``nq_cqe_ready``
+     - in, out
+     - 1
+     - Completion entries from the engine
+   * - ``nq_cqe_data``
+     - in
+     - 128
+     - The CQE, dword k in bits 32k+31 to 32k
+   * - ``nq_prp_req_valid``, ``nq_prp_req_ready``
+     - in, out
+     - 1
+     - PRP list reads from the engine
+   * - ``nq_prp_req_addr``
+     - in
+     - 64
+     - Byte address of 32 bytes of a PRP list
+   * - ``nq_prp_rsp_valid``, ``nq_prp_rsp_ready``
+     - out, in
+     - 1
+     - PRP list data, one response per request, in request order
+   * - ``nq_prp_rsp_data``
+     - out
+     - 256
+     - Four PRP entries, entry j in bits 64j+63 to 64j
+   * - ``nq_prp_rsp_error``
+     - out
+     - 1
+     - The address lies outside the PRP list window
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - Register ring from the upstream node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - Register ring to the downstream node
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - Clocks and resets
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 12, 12
+     - Scan shift enable and the 12 chains
+
+Capsules
+--------
+
+A capsule is exactly two beats, with ``tp_cap_last`` low on beat 0 and high on
+beat 1. The block checks this framing. A capsule whose beat 0 has
+``tp_cap_last`` high is discarded. After a beat 1 without ``tp_cap_last``, the
+capsule is taken and the following beats are discarded up to and including the
+next beat with ``tp_cap_last``. Each such event adds one to
+``PROTOCOL_ERRORS``.
+
+The fields of the SQE that the block reads are listed below. The keyed SGL data
+block descriptor is in dwords 6 to 9, as in NVMe over Fabrics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Position
+   * - Opcode
+     - dword 0 bits 7:0. Bits 1:0 give the data direction.
+   * - Fused operation
+     - dword 0 bits 9:8, passed on unchanged
+   * - Remote CID
+     - dword 0 bits 31:16
+   * - SGL address
+     - dwords 7:6
+   * - SGL length
+     - dword 8 bits 23:0
+   * - SGL key
+     - dword 9 bits 23:0 and dword 8 bits 31:24, so key bits 7:0 are dword 8 bits 31:24
+   * - Number of logical blocks (NLB)
+     - dword 12 bits 15:0, a zero-based count
+
+Beat 0 is taken only while a LID and a capsule slot are free, and beat 1
+only while a slot is free for the capsule's kind. The 64 capsule slots include
+8 that only capsules without host data can take, so at most 56 capsules with
+host data (direction 01) wait for their RDMA READ at any time. A capsule with
+host data that finds only those 8 slots free has its beat 0 taken and its beat
+1 held until a slot is released, and every capsule behind it waits too.
+
+Commands
+--------
+
+The data direction is opcode bits 1:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 1:0
+     - Direction
+     - Handling
+   * - 00
+     - no data
+     - submitted at once
+   * - 01
+     - host to controller (write)
+     - RDMA READ of the host data into the slot, submitted after its completion
+   * - 10
+     - controller to host (read)
+     - submitted at once, RDMA WRITE of the slot after a successful completion
+   * - 11
+     - bidirectional
+     - refused with status Invalid Field in Command
+
+The transfer length of a command is its SGL length, except for the Write
+(01h), Read (02h) and Compare (05h) opcodes, whose transfer length is
+(NLB + 1) shifted left by ``CONTROL.LBA_SHIFT``. A command with data whose
+transfer length exceeds its SGL length is refused with status Data SGL Length
+Invalid. The block never sends or fetches more than the transfer length, so a
+short Read never returns older contents of the slot to the host, and a short
+Write never stores them on the medium.
+
+A refused command is answered at once with a response SEND that carries the
+refusal status. It holds its LID until that SEND completes, and it is not
+submitted.
+
+The order of processing is as follows.
+
+- Write: the RDMA READ request leaves on ``tp_wr``. Its work completion
+  (``tp_wc_kind`` = 0) without error causes the submission. With
+  ``tp_wc_error``, the command is answered with status Data Transfer Error and
+  is not submitted.
+- Read and no data: the command is submitted at once.
+- Every submitted command is completed by one CQE. If the command is a read and
+  the CQE status is success (status field zero), an RDMA WRITE of the transfer
+  length from the slot to the SGL precedes the response SEND, as the beat
+  immediately before it. Otherwise only the response SEND leaves.
+- The SEND completion (``tp_wc_kind`` = 1) frees the LID, with or without
+  ``tp_wc_error``. The RDMA WRITE is unsignalled.
+- An RDMA READ completion of the current generation whose LID has no write
+  waiting for data is dropped without effect.
+
+Identifiers and generation
+--------------------------
+
+The CID of every submitted entry and the tag of every work request are
+{generation, LID}: the 6-bit reset generation in bits 15:10 and the LID in bits
+9:0. The generation is 0 after a reset in which ``rst_n`` and ``ring_rst_n``
+are both asserted, and advances by one (modulo 64) with every other core reset.
+A CQE or work completion whose generation differs from the current one is
+dropped and counted in ``STALE_DROPS``. It has no other effect.
+
+The LID pool holds all 1,024 LIDs after reset. LIDs are handed out in first-in,
+first-out order. After a reset the order is 0, 1, 2 and so on, and a freed LID
+is handed out again after every LID that was freed before it.
+
+Submission entries
+------------------
+
+The entry on ``nq_sqe_data`` is the capsule's SQE with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dwords
+     - Content
+   * - 0
+     - Bits 13:0 from the capsule, PSDT (bits 15:14) = 00 for PRPs, CID (bits
+       31:16) = {generation, LID}
+   * - 1 to 3
+     - From the capsule (namespace and command dwords 2 and 3)
+   * - 4, 5
+     - Zero, since fabrics commands carry no metadata pointer
+   * - 6, 7
+     - PRP1
+   * - 8, 9
+     - PRP2
+   * - 10 to 15
+     - From the capsule
+
+The staging slot of LID n starts at PRP1 = ``SLOT_BASE`` + n x 128 KB.
+``SLOT_BASE`` is aligned to 128 MB, so PRP1 is {``SLOT_BASE`` bits 63:27, n,
+17 zero bits}. PRP2 follows from the transfer length L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer length
+     - PRP2
+   * - L up to 4,096
+     - 0
+   * - L up to 8,192
+     - PRP1 + 4,096
+   * - larger
+     - ``PRP_LIST_BASE`` + n x 256
+
+The local submission queue is chosen round-robin. The block takes the next
+queue after the last one chosen that is enabled and has room, where a queue has
+room while its occupancy is below its depth (``LSQ_CONFIG``). When no queue has
+room, the entry waits, and entries behind it wait too. A submission adds one to
+the occupancy of its queue. A CQE of the current generation subtracts one from
+the occupancy of the queue whose number is in CQE dword 2 bits 31:16, if that
+number is below ``NUM_LSQ``, and never below zero. ``nq_sqe_sq`` carries the
+queue number. After a reset the last queue chosen counts as ``NUM_LSQ`` - 1,
+so the first entry goes to the lowest enabled queue with room.
+
+PRP list reads
+--------------
+
+The PRP list of LID n is 256 bytes at ``PRP_LIST_BASE`` + n x 256. Its entry k
+for k from 0 to 30 is PRP1 + (k + 1) x 4,096 of LID n, and entry 31 is zero.
+``PRP_LIST_BASE`` is aligned to 256 KB, so the window is the 256 KB starting
+there.
+
+A request address A that lies in the window and is a multiple of 32 returns
+entries k to k + 3 of LID n, where n is A bits 17:8 and k is 4 x (A bits 7:5).
+Any other address returns zero data with ``nq_prp_rsp_error`` high and adds one
+to ``PRP_ERRORS``. Responses leave in request order, and the responder takes a
+request in every cycle in which its response path is not stalled.
+
+Completion entries
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - CQE field
+     - Position
+   * - Dword 0 (command specific)
+     - bits 31:0
+   * - Local submission queue
+     - dword 2 bits 31:16
+   * - CID
+     - dword 3 bits 15:0
+   * - Status field
+     - dword 3 bits 31:17 (bit 16 is the phase tag, ignored)
+
+Work requests
+-------------
+
+Every work request is one 256-bit beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - RDMA READ and RDMA WRITE
+     - SEND
+   * - 1:0
+     - 1 (READ) or 2 (WRITE)
+     - 3
+   * - 7:2
+     - 0
+     - 0
+   * - 15:8
+     - queue pair
+     - queue pair
+   * - 31:16
+     - tag {generation, LID}
+     - tag {generation, LID}
+   * - 95:32
+     - local address, the LID's PRP1
+     - bits 43:32 receive buffer, the rest 0
+   * - 159:96
+     - remote address (SGL address)
+     - 0 up to bit 127, then the response capsule in bits 255:128
+   * - 191:160
+     - remote key
+     - response capsule
+   * - 215:192
+     - length, the transfer length
+     - response capsule
+   * - 255:216
+     - 0
+     - response capsule
+
+The response capsule is an NVMe CQE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``tp_wr_data``
+     - Content
+   * - 159:128
+     - Dword 0: the CQE's dword 0, or 0 for a response that the block makes
+   * - 191:160
+     - Dword 1: 0
+   * - 207:192
+     - Submission queue head: the queue pair's ``HEAD`` when the response is made
+   * - 223:208
+     - Submission queue identifier: the queue pair's ``SQID``
+   * - 239:224
+     - The remote CID
+   * - 240
+     - Phase tag: 0
+   * - 255:241
+     - Status field: the CQE's, or the block's own (below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status of the block's own responses
+     - Status field
+   * - Invalid Field in Command (bidirectional opcode)
+     - 4002h (do not retry, generic code 02h)
+   * - Data Transfer Error (RDMA READ failed)
+     - 0004h (generic code 04h)
+   * - Data SGL Length Invalid
+     - 400Fh (do not retry, generic code 0Fh)
+
+Order on ``tp_wr``: RDMA READ requests leave in capsule order. The WRITE and
+SEND of one completion are consecutive beats. Responses to CQEs leave in CQE
+order. The order between a READ request, a refusal and a CQE's response is
+otherwise free.
+
+Queue-pair state
+----------------
+
+Each of the 256 queue pairs has a 64-bit state word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``HEAD``
+     - Submission queue head reported to the host
+   * - 31:16
+     - ``SIZE``
+     - Submission queue size in entries, 0 meaning 65,536
+   * - 47:32
+     - ``SQID``
+     - Fabrics submission queue identifier reported to the host
+   * - 48
+     - ``ENABLE``
+     - The queue pair is enabled
+
+Every accepted capsule advances ``HEAD`` of its queue pair by one, to 0 when it
+reaches ``SIZE``. Every response reads ``HEAD`` and ``SQID`` of its queue pair.
+In this version a capsule is processed whatever the ``ENABLE`` bit says. Every
+core reset clears all 256 words, so all queue pairs are disabled.
+
+Registers
+---------
+
+Registers are 32 bits wide, in the ``clk`` domain, and reached through the
+register ring by byte address. Reserved bits read 0. A read of an unmapped
+address returns 0 with the error flag, and a write to an unmapped or read-only
+address is ignored and answered with the error flag. Counters count modulo
+2\ :sup:`32` and are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset value
+   * - 000h
+     - ``ID``
+     - RO
+     - 4E54_4F01h
+   * - 004h
+     - ``CONTROL``
+     - RW
+     - bits 3:0 ``LBA_SHIFT``, reset 9
+   * - 008h
+     - ``STATUS``
+     - RO
+     - bit 0 ``READY`` (reset fill done), bits 26:16 ``POOL_LEVEL`` (free LIDs)
+   * - 00Ch
+     - ``GENERATION``
+     - RO
+     - bits 5:0 the current generation
+   * - 010h
+     - ``SLOT_BASE_LO``
+     - RW
+     - bits 31:27 of ``SLOT_BASE``, reset 0
+   * - 014h
+     - ``SLOT_BASE_HI``
+     - RW
+     - bits 63:32 of ``SLOT_BASE``, reset 0
+   * - 018h
+     - ``PRP_LIST_BASE_LO``
+     - RW
+     - bits 31:18 of ``PRP_LIST_BASE``, reset 0
+   * - 01Ch
+     - ``PRP_LIST_BASE_HI``
+     - RW
+     - bits 63:32 of ``PRP_LIST_BASE``, reset 0
+   * - 020h
+     - ``QP_COMMAND``
+     - RW
+     - bits 7:0 queue pair, bit 8 ``WRITE``, bits 12:9 field mask (``HEAD``,
+       ``SIZE``, ``SQID``, ``ENABLE`` from bit 9 up). A write starts one access
+       to the queue-pair state, and its ring response follows the access.
+   * - 024h
+     - ``QP_DATA_LO``
+     - RW
+     - bits 15:0 ``HEAD``, bits 31:16 ``SIZE``. Written data for the access,
+       and the word read back after every access.
+   * - 028h
+     - ``QP_DATA_HI``
+     - RW
+     - bits 15:0 ``SQID``, bit 16 ``ENABLE``, as for ``QP_DATA_LO``
+   * - 030h
+     - ``CAPSULES``
+     - RO
+     - capsules accepted
+   * - 034h
+     - ``SUBMISSIONS``
+     - RO
+     - entries sent on ``nq_sqe``
+   * - 038h
+     - ``COMPLETIONS``
+     - RO
+     - CQEs of the current generation taken
+   * - 03Ch
+     - ``RESPONSES``
+     - RO
+     - SEND work requests sent
+   * - 040h
+     - ``STALE_DROPS``
+     - RO
+     - CQEs and work completions of another generation
+   * - 044h
+     - ``REFUSALS``
+     - RO
+     - responses that the block made itself
+   * - 048h
+     - ``PRP_ERRORS``
+     - RO
+     - PRP reads outside the window
+   * - 04Ch
+     - ``PROTOCOL_ERRORS``
+     - RO
+     - capsules with wrong framing
+   * - 050h
+     - ``WC_ERRORS``
+     - RO
+     - work completions with ``tp_wc_error``
+   * - 100h + 4i
+     - ``LSQ_CONFIG[i]``
+     - RW
+     - local submission queue i, for i below ``NUM_LSQ``: bits 10:0 ``DEPTH``
+       (reset 0), bit 15 ``ENABLE`` (reset 0), bits 26:16 ``OCCUPANCY`` (RO)
+
+A queue-pair write changes only the fields that its mask selects. ``HEAD`` and
+``SIZE`` change only if ``ENABLE`` was 0 before the write. A read (bit 8 low)
+changes nothing. After either, ``QP_DATA_LO`` and ``QP_DATA_HI`` hold the
+newest word of that queue pair.
+
+Register ring
+-------------
+
+The ring is a 32-bit daisy chain on ``ring_clk``. A frame is two consecutive
+words with ``ring_in_valid`` high: a header and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 7:0
+     - ``HOPS``: nodes still to pass before the target
+   * - 8
+     - ``WRITE``
+   * - 9
+     - ``RESPONSE``: 0 in a request, 1 in a response
+   * - 10
+     - ``ERROR``: set in a response whose access failed
+   * - 11
+     - 0
+   * - 23:12
+     - register byte address
+   * - 31:24
+     - ``TAG``, returned unchanged
+
+The data word carries the write data of a write request and the read data of a
+read response, and is 0 otherwise.
+
+Every word that arrives on ``ring_in`` leaves on ``ring_out`` one ``ring_clk``
+cycle later, with these exceptions.
+
+- A request header with ``HOPS`` above zero leaves with ``HOPS`` one lower.
+- A request with ``HOPS`` = 0 is for this node. Both of its words are taken off
+  the ring, and ``ring_out_valid`` is low in their place.
+- Response frames pass unchanged.
+
+The node answers each of its requests with one response frame: the request's
+header with ``RESPONSE`` set and ``ERROR`` as the access ended, then the read
+data (0 for a write). The response starts in a cycle in which no word is being
+passed on. The management fabric keeps at most one request outstanding on the
+ring, so a node has no other frame to pass while it answers. A request for this
+node that arrives while the node still has an access in progress is dropped
+without a response, and so is any word that arrives while the node sends its
+response.
+
+The access itself takes place in the ``clk`` domain. The response reports an
+error in these cases: an unmapped or read-only address as above, a core reset
+that is asserted when the request arrives, and a core reset that occurs while
+the access is in progress. In the last case the access may be lost, and it is
+never performed twice.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` alone
+     - Every command in flight is dropped, with its outputs. Registers,
+       counters and occupancies return to their reset values, every queue-pair
+       word is cleared, the pool is refilled and the generation advances. The
+       ring node keeps passing frames, and a request for this node is answered
+       with ``ERROR`` until the core leaves reset. In-flight CQEs and work
+       completions from before the reset are dropped as stale.
+   * - ``ring_rst_n`` alone
+     - The ring node and its side of the register access return to reset. The
+       frame in flight is lost and gets no response. An access already handed
+       to the core completes there, once, and the command flow runs on.
+   * - both together
+     - As ``rst_n`` alone, but the generation becomes 0.
+
+After the core leaves reset, the block clears the queue-pair state (256 cycles)
+and fills the pool (128 cycles, at the same time). Until both end,
+``tp_cap_ready``, ``tp_wc_ready``, ``nq_cqe_ready`` and ``nq_prp_req_ready``
+stay low, ``STATUS.READY`` is 0, and register accesses wait. While the core is
+in reset every ``tp_`` and ``nq_`` ready and valid output is low. While the ring
+side is in reset ``ring_out_valid`` is low and ``ring_in`` is ignored.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - Queue-pair word
+     - A capsule's advance, a response's read and a register access to one
+       queue pair in the same or nearby cycles
+     - Accesses take effect one at a time in the order write-back, capsule,
+       response, register. Each sees the effect of every earlier one, so no
+       update is lost and a disable is never undone.
+   * - Queue-pair word
+     - ``HEAD`` or ``SIZE`` write while enabled
+     - Ignored, so a head never moves while traffic may use it
+   * - LID pool
+     - A free and a hand-out in the same cycle
+     - Both take effect. A LID freed in a cycle is never handed out in that
+       same cycle.
+   * - Context of a LID
+     - Its write at admission and a later read for its completion
+     - The read returns the written context. A completion for a LID whose
+       command was not submitted in the current generation is outside the
+       integration rules.
+   * - Capsule slots
+     - A release and a new capsule
+     - A slot released in a cycle can be taken from the next cycle on.
+   * - Occupancy of a local queue
+     - A submission and a CQE for one queue in the same cycle
+     - Both count, so the occupancy is unchanged.
+   * - ``LSQ_CONFIG`` and the queue choice
+     - A register write and a choice in the same cycle or in the two cycles
+       after it
+     - The choice may use the old value.
+   * - ``tp_wr``
+     - READ requests, refusals and CQE responses
+     - Order as given under Work requests
+   * - Register ring
+     - A request for this node and frames for other nodes
+     - Other frames pass as above. The fabric keeps one request outstanding.
+
+Performance
+-----------
+
+With one capsule and one CQE offered every 6 cycles, each stream is taken at
+that rate, as long as the transport's RDMA READ latency T in cycles and the
+share w of writes among capsules keep w x T at or below 336 (56 slots for
+waiting writes, one capsule each 6 cycles). Without contention, the first beat
+of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
+handshake of the capsule's last beat, and the first work request of a CQE
+appears on ``tp_wr`` at most 7 cycles after the CQE's handshake.
