@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_layout
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# KEEP-OUT
+# The straps stop at the keep-out, so the monitor below gets no vias from them. These blockages go again
+# once the grid stands.
+set keepout [lindex [$block getBlockages] 0]
+set box [$keepout getBBox]
+set strap_blocks {}
+foreach layer $power_layers {
+  lappend strap_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows, and the row cuts stop them at macros and the keep-out halo. The M2
+# rails run along M8, so via stacks join them to the M9 straps.
+lassign $power_layers low_strap high_strap
+define_pdn_grid -name core -voltage_domains CORE -pins $high_strap
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $high_strap -width $strap_width -pitch $strap_pitch \
+  -offset [dict get $strap_offset $high_strap]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $high_strap]
+
+# MACRO GRID
+# The SRAM supply pins run east to west on M4. Via stacks take them up where the M9 straps cross, and M8
+# straps over each macro tie those straps together. Stacks that would meet an M8 strap of the other
+# supply are left out, which the failed via report lists.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo [list $macro_row_halo]
+add_pdn_stripe -grid sram -layer $low_strap -width $strap_width -pitch $strap_pitch \
+  -offset [dict get $strap_offset $low_strap]
+add_pdn_connect -grid sram -layers [list M4 $high_strap]
+# The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
+add_pdn_connect -grid sram -layers $power_layers -cut_pitch 0.114
+
+pdngen -failed_via_report $env(STAGE_OUT)/failed_vias.rpt
+
+foreach obstruction $strap_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+
+write_layout power
