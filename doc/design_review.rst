@@ -124,9 +124,11 @@ argument.
      - A ring reset while a register access waits in the core clears the held
        address and data and replays the access.
      - serious
-     - The core copies the access when it sees the request, exports a busy
-       level, and takes its acknowledge from the current request toggle. The
-       ring side issues nothing after its reset until the core is idle.
+     - The core copies the access when it sees the request and exports a
+       busy level. The ring side's toggle returns to 0 in its reset, and the
+       core, while it sees the ring reset, sets its acknowledge equal to the
+       synchronized toggle and takes no request. The ring side issues nothing
+       after its reset until the core is idle.
      - ``ring_reset``
    * - S4
      - A core reset shorter than a ring clock period is missed by the ring

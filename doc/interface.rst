@@ -600,9 +600,11 @@ response.
 
 The access itself takes place in the ``clk`` domain. The response reports an
 error in these cases: an unmapped or read-only address as above, a core reset
-that is asserted when the request arrives, and a core reset that occurs while
-the access is in progress. In the last case the access may be lost, and it is
-never performed twice.
+that is asserted when the request arrives or ended less than three ``ring_clk``
+cycles before, and a core reset that occurs while the access is in progress.
+In the last case the access may be lost, and it is never performed twice. An
+access that the core finished just before a core reset is answered without
+error, although the reset then clears the register.
 
 Resets
 ------
