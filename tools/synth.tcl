@@ -25,7 +25,8 @@ link_design $top
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 # BUILD
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages change nothing in the netlist, and guide the equivalence check.
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 write_netlist $out/netlist.v
 report_cell_usage > $out/cells.rpt

@@ -13,3 +13,5 @@ PNR_CHECKS    := tools/pnr_checks.tcl
 # SIMULATION AND EQUIVALENCE
 SIM           := poppy
 EQUIV         := eqcheck
+
+include tools/equiv.mk
