@@ -6,7 +6,7 @@ BUILD    ?= build/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place report image ci-flow check-floorplan early clean-flow FORCE
+.PHONY: synth floorplan power scan place report image ci-flow check-floorplan early equiv clean-flow FORCE
 
 # SOURCES
 RTL ?= $(shell cat rtl/files.f)
@@ -101,6 +101,11 @@ early: $(BUILD)/place/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def --out build/signoff-early
 
 ci-flow: $(BUILD)/report/summary.rpt check-floorplan
+
+# EQUIVALENCE
+# The placed netlist, with scan stitched, against the RTL.
+equiv: $(BUILD)/place/place.odb
+	$(EQUIV_RUN)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -24,3 +24,15 @@ detailed_placement
 check_placement
 
 write_layout place
+
+# NETLIST
+# Tap cells carry no logic and have no timing view, so the netlist for the equivalence check leaves them out.
+set tap_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      lappend tap_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $tap_cells $env(STAGE_OUT)/place.v
