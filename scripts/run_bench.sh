@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Usage: scripts/run_bench.sh [-r RTL_LIST] [-s zeros|ones|random] [-j JOBS] [TEST ...]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+RTL_LIST=rtl/files.f
+START=zeros
+JOBS=4
+while getopts "r:s:j:" option; do
+  case "$option" in
+    r) RTL_LIST=$OPTARG ;;
+    s) START=$OPTARG ;;
+    j) JOBS=$OPTARG ;;
+    *) exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+TESTS=("$@")
+if [ ${#TESTS[@]} -eq 0 ]; then
+  TESTS=(workload latency core_reset ring_reset pool slots stalls qp_state errors lsq ring)
+fi
+
+BUILD=build/bench/verilator-$START
+mkdir -p "$BUILD"
+
+# BUILD
+X_OPTIONS=()
+RUN_OPTIONS=()
+case "$START" in
+  zeros) ;;
+  ones)
+    X_OPTIONS=(--x-initial unique --x-assign unique)
+    RUN_OPTIONS=(+verilator+rand+reset+1) ;;
+  random)
+    X_OPTIONS=(--x-initial unique --x-assign unique)
+    RUN_OPTIONS=(+verilator+rand+reset+2 +verilator+seed+$RANDOM) ;;
+  *) echo "unknown start state $START"; exit 2 ;;
+esac
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  "${X_OPTIONS[@]}" --top-module appledore_nto_tb -Mdir "$BUILD/obj" -j "$JOBS" \
+  -f "$RTL_LIST" -f tb/files.f > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+
+# RUNS
+failed=0
+total_start=$(date +%s.%N)
+for test in "${TESTS[@]}"; do
+  start=$(date +%s.%N)
+  "$BUILD/obj/Vappledore_nto_tb" +test="$test" "${RUN_OPTIONS[@]}" +period_ns=1.25 > "$BUILD/$test.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$BUILD/$test.log" | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$BUILD/$test.log"; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-12s %s %6.2f s  %s\n' "$test" "$verdict" "$seconds" "$(grep -m1 'BENCH SUMMARY' "$BUILD/$test.log" | cut -d' ' -f4- || true)"
+  grep '^FIGURE' "$BUILD/$test.log" | sed 's/^/             /' || true
+done
+printf 'total %.2f s, %d of %d runs failed\n' "$(echo "$(date +%s.%N) - $total_start" | bc)" "$failed" "${#TESTS[@]}"
+[ "$failed" -eq 0 ]
