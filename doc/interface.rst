@@ -672,6 +672,11 @@ Where requests meet
      - A register write and a choice in the same cycle or in the two cycles
        after it
      - The choice may use the old value.
+   * - ``SLOT_BASE``
+     - A register write while PRP responses or RDMA WRITE requests wait at
+       the outputs
+     - The waiting ones may carry the new base. Software changes the base only
+       while the port is idle.
    * - ``tp_wr``
      - READ requests, refusals and CQE responses
      - Order as given under Work requests
