@@ -1,12 +1,15 @@
 TOP      := appledore_nto
-NUM_LSQ  ?= 64
+NUM_LSQ  ?= 128
 THREADS  ?= 8
 BUILD    ?= build/flow
 
 include tools/tools.mk
+include tools/sim.mk
+include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place report image ci-flow check-floorplan early equiv clean-flow FORCE
+.PHONY: synth floorplan power scan place report image ci-flow check-floorplan early equiv clean-flow FORCE \
+        ci bench four-state pytest
 
 # SOURCES
 RTL ?= $(shell cat rtl/files.f)
@@ -109,3 +112,17 @@ equiv: $(BUILD)/place/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# The test command: the bench and its mutants under sign-off, the model's tests, the four-state
+# reset check, the flow through global placement with its checks, equivalence and the early run.
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-bench
+
+pytest:
+	python3 -m pytest -q tests
+
+four-state:
+	scripts/four_state_check.sh
+
+ci: bench pytest four-state ci-flow equiv early
