@@ -17,7 +17,9 @@ Rules for the neighbours
   that orders READ completions behind capsules deadlocks the port.
 - The transport returns exactly one work completion for each RDMA READ and each
   SEND, flushed ones included, with the request's tag. RDMA WRITE requests are
-  unsignalled.
+  unsignalled. It must be able to hold a completion for every LID (1,024),
+  plus those from before a core reset, so that taking work requests never
+  waits on the completion port.
 - The NVMe queue engine returns exactly one CQE for each entry, with the
   entry's CID and local submission queue.
 - A core reset alone (``rst_n``) is asserted only once the engine's queues and

@@ -238,7 +238,9 @@ The order of processing is as follows.
 - The SEND completion (``tp_wc_kind`` = 1) frees the LID, with or without
   ``tp_wc_error``. The RDMA WRITE is unsignalled.
 - An RDMA READ completion of the current generation whose LID has no write
-  waiting for data is dropped without effect.
+  waiting for data is dropped without effect. A SEND completion of the
+  current generation for a LID without a response outstanding is outside the
+  integration rules, because it would free the LID twice.
 
 Identifiers and generation
 --------------------------
@@ -438,7 +440,8 @@ Each of the 256 queue pairs has a 64-bit state word.
      - The queue pair is enabled
 
 Every accepted capsule advances ``HEAD`` of its queue pair by one, to 0 when it
-reaches ``SIZE``. Every response reads ``HEAD`` and ``SQID`` of its queue pair.
+reaches ``SIZE``. A ``HEAD`` written at or above ``SIZE`` therefore counts on
+to the 16-bit wrap. Every response reads ``HEAD`` and ``SQID`` of its queue pair.
 In this version a capsule is processed whatever the ``ENABLE`` bit says. Every
 core reset clears all 256 words, so all queue pairs are disabled.
 
@@ -649,7 +652,9 @@ Where requests meet
        queue pair in the same or nearby cycles
      - Accesses take effect one at a time in the order write-back, capsule,
        response, register. Each sees the effect of every earlier one, so no
-       update is lost and a disable is never undone.
+       update is lost and a disable is never undone. A register access that
+       lost a cycle to a capsule goes ahead of the next capsule, so it waits
+       at most three cycles once the fill has ended.
    * - Queue-pair word
      - ``HEAD`` or ``SIZE`` write while enabled
      - Ignored, so a head never moves while traffic may use it
