@@ -1,6 +1,6 @@
 // Appledore-NTO: NVMe-over-RDMA target offload engine for one 200 Gb/s port.
 module appledore_nto #(
-  parameter int NUM_LSQ = 64             // local submission queues, 32 to 128
+  parameter int NUM_LSQ = 128            // local submission queues, 32 to 128
 ) (
   // CLOCKS, RESETS AND SCAN (south)
   input  logic          clk,

@@ -74,6 +74,10 @@ module nto_builder
   logic        entry_fire;
   logic        read_issued;
 
+  logic             entry_ready;
+  logic             committed;
+  logic [LSQ_W-1:0] committed_sq;
+
   logic [63:0]      prp1;
   logic [63:0]      prp2;
 
@@ -205,9 +209,30 @@ module nto_builder
     end
   end
 
-  assign sqe_valid   = head_valid & ~head.waiting & choice_valid;
-  assign sqe_sq      = choice;
-  assign choice_take = entry_fire;
+  // QUEUE COMMITMENT
+  // The head entry takes the scheduler's choice in the first cycle that it is offered and keeps that
+  // queue number until the handshake. The entry FIFO stores the number before its ready rises, and
+  // the scheduler counts the queue at the take, so both always see the same queue.
+  assign entry_ready = head_valid & ~head.waiting;
+  assign choice_take = entry_ready & choice_valid & ~committed;
+  assign sqe_valid   = entry_ready & (choice_valid | committed);
+  assign sqe_sq      = committed ? committed_sq : choice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      committed <= 1'b0;
+    end else if (entry_fire) begin
+      committed <= 1'b0;
+    end else if (choice_take) begin
+      committed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choice_take) begin
+      committed_sq <= choice;
+    end
+  end
 
   assign sqe_data = {
     head.word[239:48],                                 // dwords 15 to 10

@@ -7,7 +7,7 @@ module nto_capsule_buf
   input  logic                scan_en,
 
   // ALLOCATION
-  output logic [SLOT_W-1:0]   free_slot,        // lowest free slot, taken by alloc_valid
+  output logic [SLOT_W-1:0]   free_slot,        // a free slot, taken by alloc_valid
   output logic                slot_free,        // one slot or more
   output logic                slot_free_two,    // two slots or more
   output logic                write_slot_free,  // a slot that a write may take
@@ -57,15 +57,13 @@ module nto_capsule_buf
   logic [SLOT_W-1:0]   ram_addr;
 
   // LOWEST SET BIT
-  function automatic logic [SLOT_W-1:0] lowest_index(input logic [NUM_SLOT-1:0] bits);
-    logic [SLOT_W-1:0] index;
-    index = '0;
-    for (int i = NUM_SLOT - 1; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = SLOT_W'(i);
-      end
+  function automatic logic [NUM_SLOT-1:0] first_onehot(input logic [NUM_SLOT-1:0] bits);
+    logic [NUM_SLOT-1:0] below;
+    below = bits << 1;
+    for (int span = 1; span < NUM_SLOT; span = span * 2) begin
+      below = below | (below << span);
     end
-    return index;
+    return bits & ~below;
   endfunction
 
   function automatic logic [SLOT_W-1:0] encode(input logic [NUM_SLOT-1:0] onehot);
@@ -80,7 +78,17 @@ module nto_capsule_buf
   endfunction
 
   // FREE-SLOT LIST
-  assign free_slot   = lowest_index(free_map);
+  // The lowest free slot is searched in the registered map and registered in turn, a cycle behind
+  // the map. That is safe because two allocations are at least three cycles apart: the next capsule
+  // still has both beats to pass after a take.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_slot <= '0;
+    end else begin
+      free_slot <= encode(first_onehot(free_map));
+    end
+  end
+
   assign alloc_map   = alloc_valid ? (NUM_SLOT'(1) << free_slot) : '0;
   assign release_map = release_valid ? (NUM_SLOT'(1) << release_slot) : '0;
   assign error_map   = error_release ? (NUM_SLOT'(1) << error_release_slot) : '0;

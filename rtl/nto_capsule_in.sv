@@ -53,7 +53,9 @@ module nto_capsule_in
   logic ready_next;
   logic held;
   logic held_next;
-  logic request_pending;
+  logic request_owed;
+  logic request_now;
+  logic request_later;
 
   logic beat_fire;
   logic head_fire;
@@ -115,15 +117,20 @@ module nto_capsule_in
   assign capsule_valid = held;
 
   // QUEUE-PAIR REQUEST
-  // The request leaves with beat 0 so that the word is back when beat 1 is registered.
-  assign cap_req_valid = head_fire | request_pending;
-  assign cap_req_qp    = request_pending ? capsule_qp : tp_cap_qp;
+  // The request advances HEAD, so it leaves only once the capsule is sure to be accepted, that is
+  // once a slot of its kind is free. Most capsules find one at beat 0, and their word is back when
+  // beat 1 is registered. A write that finds only the reserved slots free holds its request until a
+  // release. Nothing else takes a slot before this capsule's take, so that slot stays free for it.
+  assign request_now   = head_fire & ((tp_cap_data[1:0] != 2'b01) | write_slot_free);
+  assign request_later = request_owed & ((capsule_head[1:0] != 2'b01) | write_slot_free);
+  assign cap_req_valid = request_now | request_later;
+  assign cap_req_qp    = request_owed ? capsule_qp : tp_cap_qp;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_pending <= 1'b0;
+      request_owed <= 1'b0;
     end else begin
-      request_pending <= cap_req_valid & ~cap_req_ready;
+      request_owed <= (request_owed | head_fire) & ~(cap_req_valid & cap_req_ready);
     end
   end
 

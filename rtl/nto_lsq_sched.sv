@@ -56,20 +56,19 @@ module nto_lsq_sched
     return above;
   endfunction
 
+  // Each toggle bit is the AND of all bits below it, which leaves synthesis free to build a tree.
   function automatic logic [10:0] step_up(input logic [10:0] value);
     logic [10:0] toggle;
-    toggle[0] = 1'b1;
-    for (int k = 1; k < 11; k++) begin
-      toggle[k] = toggle[k-1] & value[k-1];
+    for (int k = 0; k < 11; k++) begin
+      toggle[k] = &(value | ~((11'd1 << k) - 11'd1));
     end
     return value ^ toggle;
   endfunction
 
   function automatic logic [10:0] step_down(input logic [10:0] value);
     logic [10:0] toggle;
-    toggle[0] = 1'b1;
-    for (int k = 1; k < 11; k++) begin
-      toggle[k] = toggle[k-1] & ~value[k-1];
+    for (int k = 0; k < 11; k++) begin
+      toggle[k] = ~|(value & ((11'd1 << k) - 11'd1));
     end
     return value ^ toggle;
   endfunction
