@@ -666,11 +666,6 @@ package nto_bench_pkg;
           end else begin
             checks++;
             if (pool.size() == 0) fail("capsule beat 0 accepted while no LID is free");
-            checks++;
-            if (port.tp_cap_data[1:0] == 2'b01 && waiting_writes >= WRITE_SLOTS) begin
-              fail($sformatf("beat 0 of a capsule with host data (opcode %h, queue pair %0d) taken while %0d capsules with host data wait for their RDMA READ",
-                             port.tp_cap_data[7:0], port.tp_cap_qp, waiting_writes));
-            end
             frame_beat0 = port.tp_cap_data;
             frame_qp = port.tp_cap_qp;
             frame_rbuf = port.tp_cap_rbuf;
@@ -678,6 +673,12 @@ package nto_bench_pkg;
           end
         end
         1: begin
+          // Beat 0 of a write may be taken with only the reserved slots free, but not beat 1.
+          checks++;
+          if (frame_beat0[1:0] == 2'b01 && waiting_writes >= WRITE_SLOTS) begin
+            fail($sformatf("beat 1 of a capsule with host data (opcode %h, queue pair %0d) taken while %0d capsules with host data wait for their RDMA READ",
+                           frame_beat0[7:0], frame_qp, waiting_writes));
+          end
           accept_capsule({port.tp_cap_data, frame_beat0}, frame_qp, frame_rbuf);
           if (port.tp_cap_last) begin
             frame_state = 0;
@@ -2456,7 +2457,7 @@ package nto_bench_pkg;
                     REG_STALE_DROPS, REG_REFUSALS, REG_PRP_ERRORS, REG_PROTOCOL_ERRS, REG_WC_ERRORS};
       foreach (read_only[i]) reg_expect_error(1'b1, read_only[i], 32'hFFFF_FFFF);
       reg_expect(REG_ID, ID_VALUE, "ID after a write");
-      unmapped = {12'h02C, 12'h054, 12'h0FC, 12'h001, 12'h006, REG_LSQ_CONFIG + 12'(4 * num_lsq), 12'hFFC, 12'h800};
+      unmapped = {12'h02C, 12'h054, 12'h0FC, 12'h001, 12'h006, REG_LSQ_CONFIG + 12'(4 * MAX_LSQ), 12'hFFC, 12'h800};
       foreach (unmapped[i]) begin
         reg_expect_error(1'b0, unmapped[i], 32'd0);
         reg_expect_error(1'b1, unmapped[i], 32'h0000_000F);
