@@ -73,8 +73,9 @@ module nto_registers
 
   localparam int NUM_COUNTERS = 9;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    READ,
     QP_REQUEST,
     QP_WAIT,
     DONE
@@ -140,8 +141,11 @@ module nto_registers
           if (qp_start) begin
             state <= QP_REQUEST;
           end else if (start) begin
-            state <= DONE;
+            state <= READ;
           end
+        end
+        READ: begin
+          state <= DONE;
         end
         QP_REQUEST: begin
           if (cfg_req_ready) begin
@@ -372,8 +376,15 @@ module nto_registers
     logic        gated_clk;
     logic [1:0]  step;
     logic [31:0] value;
+    logic [3:1]  carry;
 
     assign step = (k == 4) ? {stale_second, ~stale_second} : 2'd1;
+
+    // Each byte takes its carry from the registered bytes below it, so the four 8-bit increments
+    // run side by side instead of as one 32-bit chain.
+    for (genvar b = 1; b < 4; b++) begin : g_carry
+      assign carry[b] = step[1] ? &value[8*b-1:1] : &value[8*b-1:0];
+    end
 
     nto_clock_gate u_gate (
       .clk         (clk),
@@ -387,7 +398,10 @@ module nto_registers
       if (rst) begin
         value <= '0;
       end else begin
-        value <= value + 32'(step);
+        value[7:0]   <= value[7:0] + 8'(step);
+        value[15:8]  <= value[15:8] + 8'(carry[1]);
+        value[23:16] <= value[23:16] + 8'(carry[2]);
+        value[31:24] <= value[31:24] + 8'(carry[3]);
       end
     end
 
@@ -395,10 +409,13 @@ module nto_registers
   end
 
   // READ DATA
-  // The address stays captured until the access is done, so the read takes the values of the
-  // cycle in which the response is registered.
+  // The wide selections are registered in the READ cycle and used in the next, which keeps the
+  // 128-way queue multiplexer off the response path. A read returns the values of the READ cycle.
   logic [31:0] lsq_word;
   logic [31:0] counter_word;
+  logic [31:0] lsq_word_read;
+  logic [31:0] counter_word_read;
+  logic        read_gated_clk;
 
   always_comb begin
     lsq_word = '0;
@@ -418,13 +435,26 @@ module nto_registers
     end
   end
 
+  nto_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (state == READ),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
+    lsq_word_read     <= lsq_word;
+    counter_word_read <= counter_word;
+  end
+
   always_comb begin
     access_rdata = '0;
     if (!access_write && readable) begin
       if (lsq_hit) begin
-        access_rdata = lsq_word;
+        access_rdata = lsq_word_read;
       end else if (counter_hit) begin
-        access_rdata = counter_word;
+        access_rdata = counter_word_read;
       end else begin
         case (word)
           ADDR_ID:           access_rdata = ID_VALUE;
