@@ -4,7 +4,6 @@ package nto_bench_pkg;
   import nto_tb_pkg::*;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-  localparam int QP_LAG = 8;              // cycles by which a capsule's head advance may trail its last beat
   localparam int RING_TIMEOUT = 3000;     // ring cycles to wait for a response
 
   localparam string READY_NAMES [4] = '{"tp_cap_ready", "tp_wc_ready", "nq_cqe_ready", "nq_prp_req_ready"};
@@ -116,6 +115,8 @@ package nto_bench_pkg;
     longint      lid_since [NUM_LID];       // the response became due
     longint      lid_accepted [NUM_LID];
     longint      lid_cqe_cycle [NUM_LID];
+    longint      lid_first_beat [NUM_LID];  // beat 0 handshake of its capsule
+    logic [15:0] lid_sent_head [NUM_LID];   // head that its SEND reported
     int          lid_sq [NUM_LID];
     bit          lid_chosen_early [NUM_LID];
 
@@ -123,12 +124,14 @@ package nto_bench_pkg;
     int          response_order [$];        // LIDs whose CQE response is due, in CQE order
     int          send_follows = -1;         // LID whose SEND must be the next beat
     int          waiting_writes = 0;
+    int unsigned read_completions = 0;      // RDMA READ completions taken
 
     // capsule framing as the block sees it
     int          frame_state = 0;           // 0 beat 0, 1 beat 1, 2 discarding
     logic [255:0] frame_beat0;
     logic [7:0]  frame_qp;
     logic [11:0] frame_rbuf;
+    longint      frame_beat0_cycle;
 
     // queue-pair words, with the candidates an unordered access leaves
     logic [63:0] qp_words [NUM_QP][$];
@@ -145,6 +148,7 @@ package nto_bench_pkg;
     logic [63:0] qp_readback [$];
     int          qp_capsule_count [NUM_QP];
     int          qp_access_mark = 0;        // capsules on the queue pair when the access began
+    int unsigned qp_answer_capsules = 0;    // capsules accepted when the last access was answered
 
     // figures
     longint      read_entry_latency = 0;
@@ -194,6 +198,7 @@ package nto_bench_pkg;
     // per-capsule plans, by remote CID
     bit          plan_read_error [int];
     bit          plan_send_error [int];
+    bit          plan_send_hold [int];
     int          plan_cqe_status [int];
     bit          plan_cqe_hold [int];
     int          plan_cqe_queue [int];
@@ -565,6 +570,7 @@ package nto_bench_pkg;
       lid_prp1[lid] = prp1_of(slot_base, lid);
       lid_entry[lid] = entry_of(sqe, generation, lid, slot_base, list_base, length);
       lid_accepted[lid] = cycle;
+      lid_first_beat[lid] = frame_beat0_cycle;
       lid_at_once[lid] = 1'b0;
       lid_chosen_early[lid] = 1'b0;
       if (dir == 2'b11) begin
@@ -603,7 +609,8 @@ package nto_bench_pkg;
       completion.tag = {generation, 10'(lid)};
       completion.kind = 1'b1;
       completion.error = plan_send_error.exists(cid) ? plan_send_error[cid] : 1'b0;
-      completion.due = cycle + $urandom_range(send_latency_min, send_latency_max);
+      completion.due = (plan_send_hold.exists(cid) && plan_send_hold[cid]) ? NEVER
+                       : cycle + $urandom_range(send_latency_min, send_latency_max);
       wc_pending.push_back(completion);
     endfunction
 
@@ -669,6 +676,7 @@ package nto_bench_pkg;
             frame_beat0 = port.tp_cap_data;
             frame_qp = port.tp_cap_qp;
             frame_rbuf = port.tp_cap_rbuf;
+            frame_beat0_cycle = cycle;
             frame_state = 1;
           end
         end
@@ -700,15 +708,19 @@ package nto_bench_pkg;
                               lid_status[lid]);
       seen = data;
       seen[223:192] = '0;
+      lid_sent_head[lid] = data[207:192];
       checks++;
       if (seen !== expected) begin
         fail($sformatf("SEND of LID %0d: seen %h, expected %h (head and SQID left out)", lid, seen, expected));
       end
+
+      // A capsule whose last beat came by the cycle in which the response became due has read its
+      // queue pair before the response does, so the response reports its advance.
       checks++;
-      if (!qp_held(int'(lid_qp[lid]), lid_since[lid] - QP_LAG, wr_shown, data[207:192], data[223:208])) begin
+      if (!qp_held(int'(lid_qp[lid]), lid_since[lid], wr_shown, data[207:192], data[223:208])) begin
         fail($sformatf("SEND of LID %0d on queue pair %0d reports head %0d and SQID %h, which the queue pair never held from cycle %0d to %0d (%s)",
-                       lid, lid_qp[lid], data[207:192], data[223:208], lid_since[lid] - QP_LAG, wr_shown,
-                       qp_history_text(int'(lid_qp[lid]), lid_since[lid] - QP_LAG)));
+                       lid, lid_qp[lid], data[207:192], data[223:208], lid_since[lid], wr_shown,
+                       qp_history_text(int'(lid_qp[lid]), lid_since[lid])));
       end
     endfunction
 
@@ -808,6 +820,7 @@ package nto_bench_pkg;
           return;
         end
         waiting_writes--;
+        read_completions++;
         if (port.tp_wc_error) begin
           own_response(lid, ST_XFER_ERROR);
         end else begin
@@ -1402,6 +1415,7 @@ package nto_bench_pkg;
       end
       qp_access_begin(qp, write, mask, data_lo, data_hi);
       ring_access(1'b1, REG_QP_COMMAND, {19'd0, mask, write, 8'(qp)}, read_data, error, answered);
+      qp_answer_capsules = count_capsules;
       checks++;
       if (!answered || error) fail($sformatf("queue-pair access to %0d: %s", qp, answered ? "ERROR" : "lost"));
       for (int i = 0; i < qp_readback.size(); i++) readback.push_back(qp_readback[i]);
@@ -1624,6 +1638,28 @@ package nto_bench_pkg;
         if (cqe_pending[i].due == NEVER) cqe_pending[i].due = cycle + $urandom_range(cqe_latency_min, cqe_latency_max);
       end
     endtask
+
+    task release_send(input int lid);
+      for (int i = 0; i < wc_pending.size(); i++) begin
+        if (wc_pending[i].kind && int'(wc_pending[i].tag[9:0]) == lid && wc_pending[i].due == NEVER) begin
+          wc_pending[i].due = cycle;
+          return;
+        end
+      end
+      fail($sformatf("bench: no held SEND completion for LID %0d", lid));
+    endtask
+
+    // LID of the newest command with this remote CID, or -1
+    function int lid_of_cid(input logic [15:0] cid, input int state);
+      int found;
+      found = -1;
+      for (int lid = 0; lid < NUM_LID; lid++) begin
+        if (lid_state[lid] == state && lid_cid[lid] == cid && (found < 0 || lid_accepted[lid] > lid_accepted[found])) begin
+          found = lid;
+        end
+      end
+      return found;
+    endfunction
 
     // TESTS
 
@@ -1952,6 +1988,7 @@ package nto_bench_pkg;
 
     // LID pool drained to empty and refilled a few LIDs at a time
     task test_pool();
+      capsule_t write;
       int order [$];
       int sizes [$];
       int next;
@@ -1967,15 +2004,34 @@ package nto_bench_pkg;
       reg_expect(REG_STATUS, 32'h0000_0001, "STATUS with the pool empty");
 
       // nothing is taken while the pool is empty
-      for (int i = 0; i < 3; i++) send_capsule(read_capsule($urandom_range(255), 1));
+      write = data_capsule(8'h01, 70, 1, 512);
+      send_capsule(write);
+      for (int i = 0; i < 2; i++) send_capsule(read_capsule($urandom_range(255), 1));
       wait_cycles(300);
       check(count_capsules == NUM_LID, "capsule accepted with the pool empty");
 
-      // each freed LID goes to the next capsule, in the order freed
+      // A read completes and its SEND completion is held. The waiting write must not get its LID,
+      // and takes the LID of a second read once that one's SEND completes.
       for (int lid = 0; lid < NUM_LID; lid++) order.push_back(lid);
       order.shuffle();
+      plan_send_hold[int'(lid_cid[order[0]])] = 1'b1;
+      release_cqe(order[0]);
+      wait_cycles(300);
+      check(lid_state[order[0]] == SEND_OUT, "bench: the held read's SEND did not leave");
+      check(count_capsules == NUM_LID,
+            $sformatf("capsule accepted while the only LID not in use (%0d) still has its SEND outstanding", order[0]));
+      release_cqe(order[1]);
+      wait_until_capsules(NUM_LID + 1, 2000);
+      check(lid_cid[order[1]] == remote_cid_of(write.sqe) && lid_dir[order[1]] == 2'b01,
+            $sformatf("bench: write capsule not given LID %0d, freed by the second read", order[1]));
+      wait_cycles(100);
+      check(count_capsules == NUM_LID + 1, "capsule accepted while the only free LID has its SEND outstanding");
+      release_send(order[0]);
+      wait_until_capsules(NUM_LID + 2, 2000);
+
+      // each freed LID goes to the next capsule, in the order freed
       sizes = {1, 1, 2, 3, 4, 5, 1, 2, 4, 8, 3, 1, 7, 2, 6, 1, 1, 4, 3, 2, 5, 1, 8, 2, 3};
-      next = 0;
+      next = 2;
       for (int g = 0; g < sizes.size(); g++) begin
         for (int k = 0; k < sizes[g]; k++) begin
           release_cqe(order[next]);
@@ -1997,6 +2053,7 @@ package nto_bench_pkg;
     // Write slots held, reads still flow; then a READ latency beyond the premise
     task test_slots();
       int unsigned accepted;
+      int unsigned completions;
       int unsigned responses;
       longint window_start;
       int unsigned capsules_start;
@@ -2027,7 +2084,13 @@ package nto_bench_pkg;
       wait_cycles(400);
       check(count_capsules == accepted, $sformatf("%0d capsules passed the write waiting for a slot",
                                                   count_capsules - accepted));
-      release_reads(1);
+
+      // READ completions are still taken while the capsule port waits
+      completions = read_completions;
+      release_reads(4);
+      wait_cycles(16);
+      check(read_completions == completions + 4,
+            $sformatf("%0d of 4 READ completions taken while a write waited for a slot", read_completions - completions));
       wait_until_capsules(accepted + 5, 2000);
       hold_reads = 1'b0;
       release_reads(-1);
@@ -2054,6 +2117,7 @@ package nto_bench_pkg;
 
     // Stalled builder with READ completions arriving, long backpressure and a change of mix
     task test_stalls();
+      int unsigned accepted;
       watchdog = 80000;
       start_up(4, 2047);
       read_latency = 60;
@@ -2063,6 +2127,19 @@ package nto_bench_pkg;
       for (int i = 0; i < 120; i++) send_capsule(random_capsule());
       wait_cycles(2500);
       sqe_ready_percent = 50;
+      wait_idle(20000);
+
+      // The entry FIFO holds 32 entries while the engine stalls, so at least as many read capsules
+      // are taken before the capsule port stops.
+      sqe_ready_percent = 100;
+      accepted = count_capsules;
+      sqe_stall_until = cycle + 1000;
+      for (int i = 0; i < 128; i++) send_capsule(read_capsule($urandom_range(255), 1));
+      wait_cycles(900);
+      $display("BENCH NOTE stalls: %0d read capsules taken with the engine stalled", count_capsules - accepted);
+      check(count_capsules - accepted >= 32,
+            $sformatf("only %0d read capsules taken with the engine stalled, which the entry FIFO alone should exceed",
+                      count_capsules - accepted));
       wait_idle(20000);
 
       // reads held at the engine, then released while only writes arrive
@@ -2132,6 +2209,100 @@ package nto_bench_pkg;
         check(qp_words[qp][0][48] == 1'b0, $sformatf("bench: queue pair %0d should have ended disabled", qp));
       end
       check_counters();
+
+      qp_access_under_burst();
+      qp_head_against_capsule();
+      wait_idle(20000);
+      check_counters();
+    endtask
+
+    // Back-to-back capsules with a queue-pair access pending, first all on the accessed queue pair,
+    // then alternating with a second one
+    task qp_access_under_burst();
+      localparam int BURST = 96;
+      int unsigned start;
+      int unsigned taken;
+      longint began;
+      int qp;
+      real interval;
+      string rates;
+      rates = "";
+      qp_access(61, 1'b1, 4'b1111, qp_word(1'b1, 16'h6161, 0, 0), 1'b0);
+      qp_access(62, 1'b1, 4'b1111, qp_word(1'b1, 16'h6262, 0, 0), 1'b0);
+      for (int round = 0; round < 6; round++) begin
+        start = count_capsules;
+        for (int i = 0; i < BURST; i++) send_capsule(nodata_capsule((round >= 2 && i % 2 == 1) ? 62 : 61));
+        wait_until_capsules(start + 6, 400);
+        began = cycle;
+        taken = count_capsules;
+        qp = (round >= 3) ? 62 : 61;
+        case (round)
+          1:       qp_access(qp, 1'b1, QP_MASK_SQID, qp_word(1'b0, 16'h1661, 0, 0), 1'b1);
+          3:       qp_access(qp, 1'b1, QP_MASK_ENABLE, qp_word(1'b0, 0, 0, 0), 1'b1);
+          5:       qp_access(qp, 1'b1, QP_MASK_HEAD | QP_MASK_SIZE, qp_word(1'b0, 0, 40, 30), 1'b1);
+          default: qp_access(qp, 1'b0, 4'd0, 64'd0, 1'b1);
+        endcase
+        check(qp_answer_capsules < start + BURST,
+              $sformatf("access to queue pair %0d answered only after its back-to-back burst ended", qp));
+        interval = real'(cycle - began) / real'(count_capsules - taken + 1);
+        rates = {rates, $sformatf(" %0.2f", interval)};
+        wait_idle(20000);
+      end
+      $display("BENCH NOTE qp_state: cycles per capsule while a queue-pair access was pending:%s", rates);
+      qp_expect(61);
+      qp_expect(62);
+    endtask
+
+    // A CQE on a queue pair against a capsule on the same queue pair, its beat 0 from two cycles
+    // before to six cycles after the CQE. Without contention the response reads the queue pair three
+    // cycles after the CQE and the capsule at its beat 0, so up to three cycles after the CQE the
+    // capsule comes first and the response must carry its advanced head.
+    task qp_head_against_capsule();
+      capsule_t first;
+      capsule_t second;
+      int lid;
+      int later;
+      logic [15:0] head;
+      string outcome;
+      outcome = "";
+      qp_access(60, 1'b1, 4'b1111, qp_word(1'b1, 16'h6060, 0, 100), 1'b1);
+      for (int offset = -2; offset <= 6; offset++) begin
+        first = read_capsule(60, 1);
+        plan_cqe_hold[int'(remote_cid_of(first.sqe))] = 1'b1;
+        send_capsule(first);
+        for (int waited = 0; waited < 400 && lid_of_cid(remote_cid_of(first.sqe), SUBMITTED) < 0; waited++) begin
+          @(core_tick);
+        end
+        lid = lid_of_cid(remote_cid_of(first.sqe), SUBMITTED);
+        check(lid >= 0 && qp_words[60].size() == 1, "bench: command on queue pair 60 not submitted");
+        if (lid < 0) return;
+        wait_cycles(20);
+        head = qp_words[60][0][15:0];
+
+        // both act two cycles after the call
+        second = nodata_capsule(60);
+        if (offset < 0) send_capsule(second);
+        else release_cqe(lid);
+        repeat (offset < 0 ? -offset : offset) @(core_tick);
+        if (offset < 0) release_cqe(lid);
+        else send_capsule(second);
+        wait_idle(4000);
+
+        later = lid_of_cid(remote_cid_of(second.sqe), FREE);
+        check(later >= 0 && lid_first_beat[later] - lid_cqe_cycle[lid] == longint'(offset),
+              $sformatf("bench: beat 0 came %0d cycles after the CQE, %0d intended",
+                        later >= 0 ? lid_first_beat[later] - lid_cqe_cycle[lid] : 0, offset));
+        if (offset <= 3) begin
+          check(lid_sent_head[lid] == head + 16'd1,
+                $sformatf("response to a CQE %0d cycles before beat 0 of a capsule on its queue pair reports head %0d, expected the advanced %0d",
+                          offset, lid_sent_head[lid], head + 16'd1));
+        end else begin
+          check(lid_sent_head[lid] == head || lid_sent_head[lid] == head + 16'd1,
+                $sformatf("response reports head %0d, expected %0d or %0d", lid_sent_head[lid], head, head + 16'd1));
+        end
+        outcome = {outcome, $sformatf(" %0d %s", offset, lid_sent_head[lid] == head + 16'd1 ? "new" : "old")};
+      end
+      $display("BENCH NOTE qp_state: response head by cycles from CQE to the capsule's beat 0:%s", outcome);
     endtask
 
     // Errors, refusals, framing and fused commands
@@ -2392,8 +2563,8 @@ package nto_bench_pkg;
       check_counters();
       check_occupancies();
 
-      // every queue filled to its depth, then emptied, twice
-      for (int q = 0; q < num_lsq; q++) lsq_config(q, 2, 1'b1);
+      // every queue filled to its share of the pool, then emptied, twice
+      for (int q = 0; q < num_lsq; q++) lsq_config(q, NUM_LID / num_lsq, 1'b1);
       rr_exact = 1'b1;
       for (int round = 0; round < 2; round++) fill_every_queue();
       check_occupancies();
