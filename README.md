@@ -52,6 +52,8 @@ Verilator, Python 3 with pytest, and rumur for `make model`.
 | `make ci` | the test command: the bench and its mutants under sign-off, the model's tests, the four-state reset check, the flow through global placement with its checks, equivalence and the early sign-off run |
 | `make report` | synthesis, floorplan, power grid, scan swap, placement and the placed timing report |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make scan-sim` | a shift through all 12 scan chains of the placed netlist (`SCAN_NETLIST=` names another) |
+| `make check-vt` | the SLVT share of the placed cells against the specification's 28% |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/run_bench.sh` | the testbench in Verilator |
 
