@@ -8,8 +8,8 @@ include tools/sim.mk
 include model/model.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power scan place report image ci-flow check-floorplan early equiv clean-flow FORCE \
-        ci bench four-state pytest
+.PHONY: synth floorplan power scan place cts repair global_route route eco final gds picture report image ci-flow check-floorplan early equiv clean-flow FORCE \
+        ci bench four-state pytest scan-sim check-vt
 
 # SOURCES
 RTL ?= $(shell cat rtl/files.f)
@@ -28,12 +28,13 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 lib_set    = $(foreach vt,$(VTS),$(foreach g,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(g)))
 SLOW_LIBS := $(call lib_set,SS)
+FAST_LIBS := $(call lib_set,FF)
 
 # DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan. The HB delay
 # cells are kept for hold repair, since a repair that takes them as buffers slows the paths.
 DONT_USE  := DFFHQx4_* SDF* HB*
 
-export THREADS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS DONT_USE PLATFORM
+export THREADS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DONT_USE PLATFORM
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -62,7 +63,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_ENV   = STAGE_OUT=$(@D) DESIGN=$(TOP) SDC_FILE=$(SDC_FUNC)
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2)
-	$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1).tcl $(3),$(TOP))
+	$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1).tcl $(3),$(TOP) $(4))
 
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
 	$$(LAYOUT_ENV) STAGE_IN=$(2) $$(PNR_RUN) flow/$(1).tcl > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
@@ -72,11 +73,41 @@ $(eval $(call layout_stage,floorplan,$(SYNTH_OUT)/netlist.v,flow/pin_order.txt))
 $(eval $(call layout_stage,power,$(BUILD)/floorplan/floorplan.odb,))
 $(eval $(call layout_stage,scan,$(BUILD)/power/power.odb,))
 $(eval $(call layout_stage,place,$(BUILD)/scan/scan.odb,flow/stitch.tcl $(SDC_ALL)))
+$(eval $(call layout_stage,cts,$(BUILD)/place/place.odb,$(SDC_ALL)))
+$(eval $(call layout_stage,repair,$(BUILD)/cts/cts.odb,$(SDC_ALL)))
+$(eval $(call layout_stage,global_route,$(BUILD)/repair/repair.odb,$(SDC_ALL)))
+$(eval $(call layout_stage,route,$(BUILD)/global_route/global_route.odb,$(SDC_ALL)))
+
+# An ECO round reads sign-off's extraction when ECO_PARASITICS names its folder (SS.spef, FF.spef), and
+# else extracts for itself. It changes nothing on a clean layout.
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+$(eval $(call layout_stage,eco,$(BUILD)/route/route.odb,$(SDC_ALL) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS)))
+$(eval $(call layout_stage,final,$(BUILD)/eco/eco.odb,$(SDC_ALL)))
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 power: $(BUILD)/power/power.odb
 scan: $(BUILD)/scan/scan.odb
 place: $(BUILD)/place/place.odb
+cts: $(BUILD)/cts/cts.odb
+repair: $(BUILD)/repair/repair.odb
+global_route: $(BUILD)/global_route/global_route.odb
+route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
+final: $(BUILD)/final/final.odb
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and puts the drawn cells in. The SRAMs have
+# no drawn layout and keep their LEF abstract.
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/final/final.odb flow/gds.py
+	@mkdir -p $(@D)
+	klayout -zz -rd design=$(BUILD)/final/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+gds: $(BUILD)/gds/$(TOP).gds
 
 # PLACED CHECKS AND TIMING
 $(BUILD)/report/inputs.sha: FORCE | $(BUILD)/place/place.odb
@@ -89,16 +120,31 @@ $(BUILD)/report/summary.rpt: $(BUILD)/report/inputs.sha
 
 report: $(BUILD)/report/summary.rpt
 
-# PICTURE
+# PICTURES
+# The placed layout for the floorplan checks, and the routed one that the README shows.
 $(BUILD)/place/layout.png: $(BUILD)/place/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/place/place.def IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(BUILD)/place/image.log 2>&1
 
+# The two top signal layers keep the routed picture under 300 KB.
+doc/layout.png: $(BUILD)/final/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/final.def IMAGE=$@ IMAGE_WIDTH=600 IMAGE_LAYERS="M6 M7" \
+	  openroad -exit -no_splash flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
 image: $(BUILD)/place/layout.png
+picture: doc/layout.png
 
 # CHECKS
 check-floorplan: $(BUILD)/place/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The shift runs on the placed netlist unless SCAN_NETLIST names a later one.
+SCAN_NETLIST ?= $(BUILD)/place/place.v
+scan-sim: $(BUILD)/place/place.odb
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_sim --jobs $(THREADS)
+
+check-vt: $(BUILD)/place/place.odb
+	python3 scripts/check_vt.py $(BUILD)/place/place.def
 
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def --out build/signoff-early

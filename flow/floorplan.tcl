@@ -180,10 +180,11 @@ foreach name [unit_macros u_qp_state fakeram_256x64] x [list $state_x [expr {$st
   place $name $x $state_y $orient
 }
 
-# Free pool between the capsule buffer and the queue-pair state, pins west towards admission. It is
-# narrower than two M9 strap spacings, so it steps west onto the strap grid to catch a strap of each supply.
-set strap_spacing [expr {$strap_pitch / 2}]
-set strap_grid [expr {$x0 + [dict get $strap_offset M9] - $strap_width / 2 - 0.35}]
+# Free pool between the capsule buffer and the queue-pair state, pins west towards admission. It steps
+# west onto the M9 strap grid, so that its first strap stands 1.2 um inside the pin edge: at 0.35 um the
+# strap's via stacks left the router no way into the pins.
+set strap_spacing [expr {[dict get $strap_pitch M9] / 2}]
+set strap_grid [expr {$x0 + [dict get $strap_offset M9] - [dict get $strap_width M9] / 2 - 1.2}]
 set pool_x [expr {$state_x - $macro_gap - $pool_width}]
 set pool_x [expr {$strap_grid + floor(($pool_x - $strap_grid) / $strap_spacing) * $strap_spacing}]
 foreach name [unit_macros u_lid_pool fakeregfile_128x64] index {1 2} {

@@ -28,19 +28,23 @@ lassign $power_layers low_strap high_strap
 define_pdn_grid -name core -voltage_domains CORE -pins $high_strap
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $high_strap -width $strap_width -pitch $strap_pitch \
-  -offset [dict get $strap_offset $high_strap]
+add_pdn_stripe -grid core -layer $high_strap -width [dict get $strap_width $high_strap] \
+  -pitch [dict get $strap_pitch $high_strap] -offset [dict get $strap_offset $high_strap]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $high_strap]
+# The stacks keep the deck's cut pitch on every layer, and are narrow so that they leave tracks to the
+# router and no wide metal on M5 and M7.
+add_pdn_connect -grid core -layers [list M2 $high_strap] -cut_pitch $stack_cut_pitch \
+  -max_columns [dict get $stack_columns core]
 
 # MACRO GRID
 # The SRAM supply pins run east to west on M4. Via stacks take them up where the M9 straps cross, and M8
 # straps over each macro tie those straps together. Stacks that would meet an M8 strap of the other
 # supply are left out, which the failed via report lists.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo [list $macro_row_halo]
-add_pdn_stripe -grid sram -layer $low_strap -width $strap_width -pitch $strap_pitch \
-  -offset [dict get $strap_offset $low_strap]
-add_pdn_connect -grid sram -layers [list M4 $high_strap]
+add_pdn_stripe -grid sram -layer $low_strap -width [dict get $strap_width $low_strap] \
+  -pitch [dict get $strap_pitch $low_strap] -offset [dict get $strap_offset $low_strap]
+add_pdn_connect -grid sram -layers [list M4 $high_strap] -cut_pitch $stack_cut_pitch \
+  -max_columns [dict get $stack_columns sram]
 # The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
 add_pdn_connect -grid sram -layers $power_layers -cut_pitch 0.114
 
