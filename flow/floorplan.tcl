@@ -50,6 +50,10 @@ set core_width [expr {round($core_area / $core_height / $site_width) * $site_wid
 puts [format "outline: cells %.0f um2, scan growth %.0f, taps about %.0f, macros %.0f; core %.3f x %.3f um" \
   $cell_area $scan_growth [expr {$taps * $tap_area}] $macro_area $core_width $core_height]
 
+# The frozen outline replaces the derived one, so that later netlist changes keep the die.
+lassign $frozen_core core_width core_height
+puts [format "outline: frozen core %.3f x %.3f um" $core_width $core_height]
+
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]
