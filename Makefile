@@ -9,7 +9,7 @@ include model/model.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan power scan place cts repair global_route route eco final gds picture report image ci-flow check-floorplan early equiv clean-flow FORCE \
-        ci bench four-state pytest scan-sim check-vt
+        ci bench four-state pytest scan-sim check-vt signoff
 
 # SOURCES
 RTL ?= $(shell cat rtl/files.f)
@@ -160,10 +160,10 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The test command: the bench and its mutants under sign-off, the model's tests, the four-state
+# The test command: the bench, its coverage and its mutants under sign-off, the model's tests, the four-state
 # reset check, the flow through global placement with its checks, equivalence and the early run.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 pytest:
 	python3 -m pytest -q tests
@@ -172,3 +172,13 @@ four-state:
 	scripts/four_state_check.sh
 
 ci: bench pytest four-state ci-flow equiv early
+
+# SIGN-OFF
+# Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
+# final layout: scan shift through every chain, the SLVT share, the floorplan and four-state checks.
+signoff: gds four-state
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
+	python3 scripts/check_vt.py $(BUILD)/final/final.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/final.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

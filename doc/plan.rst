@@ -239,5 +239,114 @@ stage.
 Floorplan
 ---------
 
-The floorplan is derived in the flow's floorplan script from the measured cell
-area. Its figures are given in the run records.
+Outline
+~~~~~~~
+
+The core holds the standard cells with their taps and the 16 macros at 53%
+utilization, in a 1.6:1 rectangle with the long side from west to east. We
+derived it at RTL freeze from the synthesized netlist with 128 local queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells after synthesis
+     - 4,713 um2
+   * - Growth when plain flip-flops become scan flip-flops
+     - 650 um2
+   * - Taps
+     - 214 um2
+   * - Macros: three 64x256 (33.25 x 46.8 um), five 256x128 (16.72 x 84 um),
+       six 256x64 (16.72 x 42 um), two 128x64 (8.36 x 33.6 um)
+     - 16,466 um2
+   * - Sum
+     - 22,043 um2
+
+At 53% this gives 41,590 um2, and the core is 258.012 x 161.190 um (597 rows
+of 0.27 um, 4,778 sites of 0.054 um), a ratio of 1.60. The die adds a margin of
+1.08 um on each side, so it is 260.172 x 163.350 um, or 42,499 um2. The outline
+is fixed in the flow's settings from RTL freeze on. Placement buffers take the
+placed utilization to 54.5%, and the clock trees and repair take the routed
+design to 55.6%.
+
+The macros set a lower bound on the width. The context columns start east of
+the keep-out's halo at 0.4W + 13 um, and need four macro widths, two 8 um pin
+channels and a 2 um gap, then the entry FIFO and a 14 um port column, so
+0.6W must be at least 148.1 um and W at least 246.9 um. The frozen core has
+11 um to spare.
+
+Keep-out
+~~~~~~~~
+
+The process and voltage monitor takes 20 x 35 um centred at 40% of the core
+width and 55% of its height, x 94.2 to 114.2 um and y 72.2 to 107.2 um in die
+coordinates. A placement blockage covers it with a 3 um halo, routing
+blockages cover it on M1 to M4, the rows are cut there, and the power straps
+stop at it, so it gets neither cells nor rails.
+
+Macros
+~~~~~~
+
+Every macro is placed R0 or MY, with its pin edge towards the logic that uses
+it. The placement script finds the macros by unit and master name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+   * - Capsule buffer, work-request FIFO
+     - north-west and south-west corners, MY, with a 14 um column of port
+       registers to the west edge
+   * - LID pool
+     - one column between the capsule buffer and the queue-pair state, west of
+       the keep-out, R0, on the strap grid
+   * - Queue-pair state
+     - north row, ending 2 um west of the context, its pin channel over the
+       keep-out
+   * - Context
+     - east of the keep-out, narrow macros in the north row and wide ones in
+       the south row, as MY and R0 pairs facing 8 um pin channels, so the
+       192-bit read never crosses the keep-out
+   * - Entry FIFO, completion FIFO
+     - north-east and south-east, R0, with a port column to the east edge
+
+The band between the context rows is 30.9 um high. It carries the north lane
+eastward (context, then capsule word) and the south lane westward (the fields
+that the work requests need). Over the keep-out the lane between the
+queue-pair state and the keep-out's halo is 8 um, and wires also cross over it
+on M5 to M7.
+
+Pins
+~~~~
+
+The pin order is the committed file in the flow. Transport pins are on the
+west edge and NVMe queue engine pins on the east edge, both on M4 (the east
+edge holds 976 pins, about 3.3 M4 tracks each). Ring pins are on the north
+edge and clocks, resets and scan on the south edge, both on M5.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2 along the rows. Straps run on M9 only over the core,
+0.96 um wide, with a strap of each supply every 4 um, and M8 straps over each
+macro tie the macro's M4 supply pins to the M9 straps through via stacks. An
+M8 mesh over the whole core could not be built, because M8 runs parallel to
+the rails and the grid builder's channel repair stopped. The via cut pitches
+between M6 and M7 and between M8 and M9 are widened to the deck's spacing.
+
+The DPU grid lands on the block where its straps on the layer above M9 cross
+the block's M9 straps. We take those DPU straps to alternate VDD and VSS every
+12 um, so each supply lands every 24 um up the block, on every M9 wire of its
+own net. Sign-off feeds the static drop analysis at exactly these points, with
+5 mW for each macro. The block's own drop is 2.2% on VDD and 2.5% on VSS
+against 3%. The DPU grid's own drop to the landing points adds to it, so the
+chip's budget must allow for both levels.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that fixes the outline. From then on an RTL
+change needs a reason from a report, a review or a failing test, and CI runs
+the coverage check.
