@@ -1,0 +1,112 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are the worst
+slack at SS and FF. Before the clock tree they are on placement estimates with
+ideal clocks; from R05 on they are sign-off's, on extracted wires. Overflow is
+the count of global-route edges over their adjusted capacity (all had free
+tracks). DRC counts the router's markers, and from R05 on the deck's markers
+beyond a stock block's. Area is the standard-cell area with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - R01, NUM_LSQ 32
+     - placement
+     - +88.6 ps
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - not read
+   * - R01, NUM_LSQ 64
+     - placement
+     - +83.2 ps
+     - 0
+     - -10.1 ps
+     - not routed
+     - not routed
+     - 4,898 um2
+   * - R01, NUM_LSQ 128
+     - placement
+     - +55.0 ps
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - not read
+   * - R02, first placement of the full RTL at 128
+     - placement
+     - -96.1 ps
+     - -338.7 ps
+     - -9.0 ps
+     - not routed
+     - not routed
+     - 6,195 um2
+   * - R02, register block fixed
+     - placement
+     - +55.6 ps
+     - 0
+     - -10.5 ps
+     - not routed
+     - not routed
+     - 6,192 um2
+   * - R03, SRAM clocks on the register tree
+     - repair after the tree
+     - +57 ps
+     - 0
+     - -39.9 ps before repair
+     - not routed
+     - not routed
+     - not read
+   * - R04, first detailed route
+     - detailed route
+     - +71.9 ps
+     - 0
+     - +7.9 ps
+     - 1,311
+     - 698
+     - not read
+   * - R04, rows cut back, narrow stacks
+     - detailed route
+     - +98.5 ps
+     - 0
+     - +6.1 ps
+     - 189
+     - 0
+     - not read
+   * - R05, first whole sign-off
+     - GDS, sign-off
+     - +81.8 ps
+     - 0
+     - +3.5 ps
+     - 189
+     - 97 (2 rules)
+     - not read
+   * - R05, second whole sign-off
+     - GDS, sign-off
+     - +120.6 ps
+     - 0
+     - +5.1 ps
+     - 189
+     - 0
+     - 6,388 um2
+   * - R06, M9 straps 0.96 um every 4 um
+     - GDS, sign-off, SIGNOFF PASS
+     - +113.4 ps
+     - 0
+     - +3.4 ps
+     - about 2,600
+     - 0
+     - 6,429 um2
+
+The last row is the layout that the README reports. Its figures are in
+runs/signoff.csv.
