@@ -9,6 +9,8 @@ PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_splash -threads $(THREADS)
 PNR_CHECKED_RUN = $(PNR) --run-record $(@D)/run.json --no-guess -exit -no_splash -threads $(THREADS)
 PNR_CHECKS    := tools/pnr_checks.tcl
+# Options of the layout stages that only this tool takes.
+PNR_STAGE_HOOK := tools/pnr_stages.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM           := poppy
