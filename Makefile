@@ -59,8 +59,8 @@ synth: $(SYNTH_OUT)/netlist.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF for other tools.
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
-LAYOUT_ENV   = STAGE_OUT=$(@D) DESIGN=$(TOP) SDC_FILE=$(SDC_FUNC)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK)
+LAYOUT_ENV   = STAGE_OUT=$(@D) DESIGN=$(TOP) SDC_FILE=$(SDC_FUNC) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK)
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2)
 	$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1).tcl $(3),$(TOP) $(4))

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# Options that only the tool in use takes come from its own hook.
+set clock_tree_limits {}
+if {[info exists ::env(PNR_STAGE_HOOK)] && $::env(PNR_STAGE_HOOK) ne ""} {
+  source $::env(PNR_STAGE_HOOK)
+}
+
 proc read_libraries {} {
   foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
@@ -36,14 +42,22 @@ proc read_built_constraints {} {
   set_dont_use $::env(DONT_USE)
 }
 
+# Extraction of the routed wires, handed to the timer through a SPEF file for both corners.
+proc extract_wires {name} {
+  set spef $::env(STAGE_OUT)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Setup and hold at each corner, into the log and a summary file of the stage.
 proc report_corners {name} {
   set out $::env(STAGE_OUT)
   set summary [open $out/$name.timing w]
   foreach corner {SS FF} {
     set line [format "%s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps" $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
     puts $line
     puts $summary $line
     report_checks -scenes $corner -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \

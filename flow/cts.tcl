@@ -23,8 +23,7 @@ foreach term $sram_clock_pins {
 }
 
 # CLOCK TREES
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_slew $clock_sink_slew -max_skew $clock_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_limits
 
 # Leaf nets of the core clock that reach registers through buffers alone, not through a clock gate.
 proc register_leaf_nets {net} {

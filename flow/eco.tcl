@@ -13,7 +13,7 @@ proc extract_or_read {} {
       read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
     }
   } else {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    extract_wires eco_before
   }
 }
 extract_or_read
@@ -60,7 +60,7 @@ if {$found} {
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
   mend_knots $out/drc.rpt
   check_antennas -report_file $out/antenna.rpt
-  extract_parasitics -for_timing -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+  extract_wires eco
   puts "eco: [violations $out/violations_after.rpt] violations left"
 }
 report_corners eco

@@ -16,7 +16,7 @@ check_power_grid -net VDD -error_file $out/power_grid_vdd.rpt
 check_power_grid -net VSS -error_file $out/power_grid_vss.rpt
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_wires final
 report_corners final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_cells final

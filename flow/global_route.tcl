@@ -22,7 +22,8 @@ check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt
 
 # ANTENNAS
-repair_antennas
+# The kit has no antenna rules and no diode cell, so the check stands alone here, and the detailed
+# router's own antenna repair has nothing to mend.
 check_antennas -report_file $out/antenna.rpt
 
 estimate_parasitics -global_routing

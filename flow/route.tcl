@@ -16,7 +16,7 @@ mend_knots $out/drc.rpt
 check_antennas -report_file $out/antenna.rpt
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_wires route
 report_corners route
 
 write_layout route

@@ -44,8 +44,6 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx8_ASAP7_75t_L    ;# drives the wire from the leaf buffers to the SRAM pin
 set sram_clock_lateness 10                ;# ps past the mean register latency
-set clock_sink_slew  45                  ;# ps at the register pins, against 60 at sign-off
-set clock_skew       25                  ;# ps, port registers must stay within 30 of the mean
 
 # TIMING REPAIR
 set setup_margin     10                  ;# ps
