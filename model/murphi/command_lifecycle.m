@@ -99,7 +99,7 @@ var
   -- STAGING MEMORY
   staging : array [Lid] of Staging;
 
--- HELPERS
+-- FUNCTIONS
 function free_slots() : SlotCount;
 var count : SlotCount;
 begin

@@ -81,7 +81,7 @@ var
   -- Architectural state in the order in which operations pass the update stage.
   reference : array [Qp] of Word;
 
--- HELPERS
+-- FUNCTIONS
 function next_head(word : Word) : Field;
 var sum : 0..HEAD_LAST + 1;
 begin
