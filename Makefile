@@ -180,5 +180,5 @@ signoff: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/final.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

@@ -243,44 +243,50 @@ Outline
 ~~~~~~~
 
 The core holds the standard cells with their taps and the 16 macros at 53%
-utilization, in a 1.6:1 rectangle with the long side from west to east. We
-derived it at RTL freeze from the synthesized netlist with 128 local queues.
+utilization, in a 1.6:1 rectangle with the long side from west to east. A
+first outline was derived at RTL freeze from the synthesized netlist with 128
+local queues (22,043 um2 with scan flops, taps and macros, core 258.012 x
+161.190 um). Placement buffers, the clock trees and hold repair then took the
+routed design to 55.5%, so we derived the outline again from the routed area
+of that layout (commit 04fa06a, the first sign-off run).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Standard cells after synthesis
-     - 4,713 um2
-   * - Growth when plain flip-flops become scan flip-flops
-     - 650 um2
-   * - Taps
-     - 214 um2
+   * - Routed standard cells, with taps, clock trees and repair buffers
+     - 6,634 um2
    * - Macros: three 64x256 (33.25 x 46.8 um), five 256x128 (16.72 x 84 um),
        six 256x64 (16.72 x 42 um), two 128x64 (8.36 x 33.6 um)
      - 16,466 um2
    * - Sum
-     - 22,043 um2
+     - 23,100 um2
 
-At 53% this gives 41,590 um2, and the core is 258.012 x 161.190 um (597 rows
-of 0.27 um, 4,778 sites of 0.054 um), a ratio of 1.60. The die adds a margin of
-1.08 um on each side, so it is 260.172 x 163.350 um, or 42,499 um2. The outline
-is fixed in the flow's settings from RTL freeze on. Placement buffers take the
-placed utilization to 54.5%, and the clock trees and repair take the routed
-design to 55.6%.
+At 53% this gives 43,585 um2. At 1.6:1 the core is 165.05 um high, which
+rounds to 611 rows of 0.27 um (164.970 um), and the width rounds to 4,893
+sites of 0.054 um (264.222 um). The core is 43,589 um2 at a ratio of 1.602.
+The die adds a margin of 1.08 um on each side, so it is 266.382 x 167.130 um,
+or 44,520 um2. This outline is fixed in the flow's settings and is the one
+that the late change keeps. The layout built on it has 52.6% routed
+utilization (6,470 um2 of cells, run r07), since less repair was needed in the
+larger core.
 
 The macros set a lower bound on the width. The context columns start east of
 the keep-out's halo at 0.4W + 13 um, and need four macro widths, two 8 um pin
 channels and a 2 um gap, then the entry FIFO and a 14 um port column, so
-0.6W must be at least 148.1 um and W at least 246.9 um. The frozen core has
-11 um to spare.
+0.6W must be at least 148.1 um and W at least 246.9 um. The core has 17 um to
+spare, and all of it lies between the last context column and the entry FIFO,
+where the entry path runs. A rowed channel of a few um between two context
+columns would hold rails that no M9 strap reaches, which the grid builder
+cannot repair, so the two column pairs touch with a 2 um gap, narrower than
+their row halos.
 
 Keep-out
 ~~~~~~~~
 
 The process and voltage monitor takes 20 x 35 um centred at 40% of the core
-width and 55% of its height, x 94.2 to 114.2 um and y 72.2 to 107.2 um in die
+width and 55% of its height, x 96.8 to 116.8 um and y 74.3 to 109.3 um in die
 coordinates. A placement blockage covers it with a 3 um halo, routing
 blockages cover it on M1 to M4, the rows are cut there, and the power straps
 stop at it, so it gets neither cells nor rails.

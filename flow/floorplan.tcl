@@ -155,18 +155,20 @@ place [unit_macros u_capsule_buf fakeram7_64x256] [expr {$x0 + $port_column}] [e
 place [unit_macros u_wr_fifo fakeram7_64x256] [expr {$x0 + $port_column}] $y0 MY
 
 # Context banks east of the keep-out halo: the narrow halves on the north edge and the wide halves on
-# the south edge, bank pair k in column k, columns paired MY and R0 across a pin channel.
+# the south edge, bank pair k in column k, columns paired MY and R0 across a pin channel. The pairs
+# touch at their plain edges with a gap narrower than two row halos, so no rows are cut between them.
+# What is left of the width lies between the last column and the entry FIFO, for the entry path. A
+# rowed channel a few um wide there left the grid builder with rails that no strap reached.
 set entry_x [expr {$x1 - $port_column - $fifo_width}]
 set context_x [expr {$hx1 + $macro_gap / 2}]
-set slack [expr {$entry_x - $macro_gap - $context_x - 4 * $wide_width - 2 * $macro_channel}]
-if {$slack < $macro_gap} {
-  error [format "context columns overrun the entry FIFO by %.3f um" [expr {$macro_gap - $slack}]]
+set slack [expr {$entry_x - $context_x - 4 * $wide_width - 2 * $macro_channel - $macro_gap}]
+if {$slack < 2 * $macro_row_halo + [dict get $strap_pitch M9]} {
+  error [format "context columns leave %.3f um before the entry FIFO" $slack]
 }
-set pair_gap [expr {$macro_gap + ($slack - $macro_gap) / 2}]
 set column_x [list $context_x \
   [expr {$context_x + $wide_width + $macro_channel}] \
-  [expr {$context_x + 2 * $wide_width + $macro_channel + $pair_gap}] \
-  [expr {$context_x + 3 * $wide_width + 2 * $macro_channel + $pair_gap}]]
+  [expr {$context_x + 2 * $wide_width + $macro_channel + $macro_gap}] \
+  [expr {$context_x + 3 * $wide_width + 2 * $macro_channel + $macro_gap}]]
 foreach wide [unit_macros u_context fakeram_256x128] narrow [unit_macros u_context fakeram_256x64] \
         x $column_x orient {MY R0 MY R0} {
   place $narrow $x [expr {$y1 - $narrow_height}] $orient

@@ -1,6 +1,6 @@
 # FLOORPLAN
 # The outline was derived from the measured area at RTL freeze and is fixed from then on.
-set frozen_core      {258.012 161.190}   ;# core width and height, um
+set frozen_core      {264.222 164.970}   ;# core width and height, um
 set core_utilization 0.53                ;# standard cells with taps, and macros, over the core
 set core_aspect      1.6                 ;# core width over height
 set core_margin      1.08                ;# die edge to core edge

@@ -4,7 +4,7 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION_TOLERANCE = 2.0  # percentage points around the target, as placed before the clock tree
+UTILIZATION_TOLERANCE = 1.0  # percentage points around the target, on the routed design
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PIN_SIDES = [("tp_", "west"), ("nq_", "east"), ("ring_", "north")]
 SOUTH_PINS = re.compile(r"^(clk|rst_n|ring_clk|ring_rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true",
+                        help="judge the utilization; a placed design only reports it")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -166,9 +168,11 @@ def main():
             cell_area += area
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
     target = 100 * float(settings["core_utilization"][0])
+    stage = "routed" if args.routed else "placed"
     print(f"core {core_width:.3f} x {core_height:.3f} um, aspect {core_width / core_height:.3f}, "
-          f"utilization {utilization:.1f} % (target {target:.0f} %)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+          f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"{stage} utilization {utilization:.1f} % (target {target:.0f} %)")
+    if args.routed and abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.1f} % is off the target {target:.0f} % by over {UTILIZATION_TOLERANCE}")
     aspect = float(settings["core_aspect"][0])
     if abs(core_width / core_height - aspect) > 0.01:

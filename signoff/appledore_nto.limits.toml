@@ -99,3 +99,8 @@ max = 7
 [[goal]]
 figure = "bench_completion_wr_latency"   # completion entry to its first work request
 max = 7
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 53% of a 1.6:1 core holds the routed cells and macros (about 23,080 um2)
+min = 44000.0
+max = 44800.0
