@@ -147,3 +147,95 @@ argument.
        and a write keeps them in its context's address field until it is
        submitted. Only dwords 4 and 5 are zeroed.
      - ``errors``
+
+Late change
+-----------
+
+The plan of the late change was reviewed in the same way, against the
+requirements and the specification, before its RTL was written. Rows L1 to
+L10 are its findings. The bench runs named ``late_*`` exist only in the
+changed design, whose bench is part of the change's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - ``ENABLE`` comes from the queue-pair register in the north row and
+       joins the take decision in the west, a path that the frozen verdict
+       did not have. The plan's claim of slack was unsupported.
+     - serious
+     - Measured on the frozen routed layout: the worst path from that
+       register bank into the take logic (``cap_rsp_valid``) has 382 ps of
+       setup slack at SS with extracted wires, and ``ENABLE`` leaves the same
+       bank. The verdict stays in its cycle. Had the ECO's sign-off missed,
+       the verdict would have been registered, for a read latency of 6.
+     - ECO sign-off, setup at SS
+   * - L2
+     - Matching the patched netlist against the routed one leaves every
+       buffered or resized cone unmatched, which could move more than 3% of
+       the instances.
+     - serious
+     - The patched netlist is matched against the frozen synthesized netlist,
+       which the ECO flow first rebuilds byte for byte. Only unmatched cells
+       are added to the routed database.
+     - ECO comparison report, equivalence
+   * - L3
+     - The new flop is in neither a scan chain nor the clock tree.
+     - minor
+     - It is a scan flop on the gated clock of the queue-pair hold register
+       and is stitched into a chain of ``clk`` flops.
+     - scan shift simulation of the ECO netlist
+   * - L4
+     - The frozen table lists ports, pins, pin order and outline, but not the
+       macros.
+     - minor
+     - The project's comparison of the two layouts reports each macro's place
+       and orientation and fails when one differs.
+     - ECO comparison report
+   * - L5
+     - The plan names a register that does not exist (``QP_CONTROL``).
+     - minor
+     - The specification names the ``QP_COMMAND`` write and its ring response.
+     - ``late_disable``
+   * - L6
+     - A ring reset that cuts off the response of a disabling write leaves
+       later capsules without a defined outcome.
+     - minor
+     - Software reads the word back, and the response of that read then
+       orders the disable against capsules.
+     - ``late_reset``
+   * - L7
+     - A refusal carries ``HEAD`` from its own access, so responses of one
+       queue pair can leave with a smaller head after a larger one.
+     - minor
+     - No change. The frozen refusals behave alike and NVMe completions of
+       one queue are unordered. The specification states it.
+     - ``late_mixed`` checks each head against its own access
+   * - L8
+     - A ``CONTROL.LBA_SHIFT`` write between the verdict and the transfer
+       lets an accepted command overrun its slot.
+     - minor
+     - Software changes ``LBA_SHIFT`` only while the port is idle, as it does
+       ``SLOT_BASE``.
+     - none, outside the integration rules
+   * - L9
+     - The change also alters the status of commands that the frozen design
+       refused, and needs every queue pair enabled after a core reset.
+     - minor
+     - The specification lists both status changes. The integration notes'
+       set-up order already enables each queue pair.
+     - ``late_refusals``
+   * - L10
+     - A CQE every 6 cycles is impossible when some capsules are refused, and
+       several reset and exhaustion cases were not planned.
+     - minor
+     - CQEs come at the submission rate in the mixed run. Runs were added for
+       a ring reset alone, a core reset while refusals wait, LIDs held by
+       refusals and all 64 slots taken.
+     - ``late_mixed``, ``late_reset``, ``late_refusals``

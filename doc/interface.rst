@@ -699,3 +699,86 @@ waiting writes, one capsule each 6 cycles). Without contention, the first beat
 of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
 handshake of the capsule's last beat, and the first work request of a CQE
 appears on ``tp_wr`` at most 7 cycles after the CQE's handshake.
+
+Late change
+-----------
+
+The late change is built as an ECO of the frozen design (see the plan). It
+refuses a capsule at once when its transfer would not fit its staging slot or
+when its queue pair is disabled. Everything in this document holds for the
+changed design too, except what this section states. The frozen design
+processes a capsule whatever its queue pair's ``ENABLE`` says and has no limit
+on the transfer length.
+
+Each taken capsule gets a verdict from the causes below, tried in this order.
+The first that holds gives the status of the response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Cause
+     - Status field
+   * - 1
+     - ``ENABLE`` is 0 in the word that the capsule's own queue-pair access
+       reads
+     - 400Ch (Command Sequence Error, do not retry)
+   * - 2
+     - Bidirectional opcode (bits 1:0 = 11)
+     - 4002h (Invalid Field in Command)
+   * - 3
+     - A command with data (direction 01 or 10) whose transfer length exceeds
+       131,072 bytes, the size of a staging slot
+     - 4002h (Invalid Field in Command)
+   * - 4
+     - A command with data whose transfer length exceeds its SGL length
+     - 400Fh (Data SGL Length Invalid)
+
+- The transfer length is the one defined under Commands and is compared
+  exactly, so (NLB + 1) shifted left by ``LBA_SHIFT`` is never cut to 24 bits.
+  A transfer of exactly 131,072 bytes is accepted. NLB = 65,535 is oversize
+  at every ``LBA_SHIFT`` from 2 up, and at ``LBA_SHIFT`` 0 or 1 no counted
+  command can be oversize. A counted command whose SGL length exceeds 128 KB
+  but whose transfer length does not is accepted, because only the transfer
+  length enters the slot. A command without data is never oversize.
+- A refused capsule is handled as the other refusals are. It takes a LID and
+  no slot, and it gets no context, no RDMA READ and no submission. Its
+  response SEND carries the queue pair's ``HEAD`` and ``SQID`` from its own
+  access, its remote CID and the status, and the SEND's work completion frees
+  the LID. ``CAPSULES`` and ``REFUSALS`` both count it.
+- Beat 0 and beat 1 are taken under the same rules as before, so a capsule
+  that will be refused still waits for a free LID and capsule slot, and a
+  capsule with host data still waits for a write slot. A capsule taken with
+  bad framing gets its verdict like any other.
+- Every taken capsule advances ``HEAD``, refused ones included.
+- Without contention the refusal SEND appears on ``tp_wr`` as early as an
+  RDMA READ request would.
+
+The newest queue-pair word decides. A ``QP_COMMAND`` write that clears
+``ENABLE`` and whose ring response arrived before a capsule's beat 0 handshake
+is seen by that capsule. One whose ring request starts after the capsule's
+beat 1 handshake is not seen by it. In between, either outcome is allowed.
+Where a ring reset cut off the response of such a write, software reads the
+word back (``QP_COMMAND`` read), and the rule above then holds with the
+response of that read. Commands taken before the disable complete as usual.
+
+After a core reset every queue pair is disabled, so the first capsule taken
+after the reset, and every later one until software sets ``ENABLE`` for its
+queue pair, is refused with status 400Ch. The set-up order of the integration
+notes enables each queue pair before traffic.
+
+The causes change the status of some commands that the frozen design also
+refused. A bidirectional command on a disabled queue pair gets 400Ch in place
+of 4002h, and a command whose transfer length exceeds both 128 KB and its SGL
+length gets 4002h in place of 400Fh.
+
+Order on ``tp_wr`` stays as given under Work requests. A refusal is one of the
+block's own responses and leaves in capsule order with the RDMA READ
+requests. Against the responses of CQEs, also of the same queue pair, its
+order is free. The submission queue head of the responses of one queue pair
+therefore need not grow in the order in which they leave, because a refusal
+carries ``HEAD`` from its capsule's access and a CQE response reads ``HEAD``
+when it is made.
+
+Software changes ``CONTROL.LBA_SHIFT`` only while the port is idle, as it
+does ``SLOT_BASE``, so that the verdict and the transfer use one block size.

@@ -356,3 +356,53 @@ RTL freeze
 The RTL was frozen at the commit that fixes the outline. From then on an RTL
 change needs a reason from a report, a review or a failing test, and CI runs
 the coverage check.
+
+Late change
+-----------
+
+After sign-off the block takes one change as an ECO on the frozen routed
+database. A capsule whose transfer would overrun its 128 KB staging slot, or
+whose queue pair is disabled, is refused at once. The interface document
+specifies the behaviour, and the review table keeps the findings of its
+review (L1 to L10).
+
+Logic
+~~~~~
+
+The queue-pair pipeline already returns the whole state word to admission,
+from a register, two cycles after beat 0. Admission now also takes bit 48
+(``ENABLE``) and holds it beside ``HEAD`` and ``SQID`` in the gated hold
+register, so one scan flop is added. The slot limit is a compare of NLB
+against the slot's block count, a 16-way choice of constants on
+``LBA_SHIFT``, beside the frozen SGL compare, and a compare of the SGL length
+against 131,072 for the other opcodes. Both terms join the refusal OR and the
+status choice. We expect some 40 to 100 new cells, placed with the rest of
+admission between the capsule buffer and the work-request FIFO.
+
+The new path starts at the queue-pair response register and ends at the
+take decision. On the frozen layout the worst path from that register bank
+into the take logic has 382 ps of setup slack at SS, so the verdict stays in
+its cycle, and the read latency stays 5 cycles.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+- The frozen RTL, bench and scripts stay as they are, so make still rebuilds
+  the frozen database. The change is a patch in ``eco/``, which make applies
+  to a copy of the sources in the build folder.
+- The ECO flow first synthesizes the frozen RTL again and must get the frozen
+  netlist byte for byte. It then synthesizes the patched RTL with the same
+  settings, guided by the frozen run's choices, and matches the two netlists
+  from the registers, ports and macro pins inward. Only unmatched cells are
+  added to the routed database, and frozen cells left without loads are
+  removed.
+- Frozen cells are locked. New cells are placed next to their connections,
+  their nets and the reconnected ones are routed again incrementally, then
+  the flow repairs, fills and streams the GDS.
+- Outline, pins, pin order and macros must not change, and at most 3% of
+  the frozen instances may move. Fill cells are removed and inserted again and
+  do not count. A project script compares the two layouts and reports the
+  moved, added, removed and resized instances.
+- The ECO has its own sign-off configuration, with the same locked limits, a
+  frozen table and the moved share as a goal. Equivalence of the ECO netlist
+  with the patched RTL is proved by sign-off.
