@@ -133,6 +133,15 @@ doc/layout.png: $(BUILD)/final/final.odb flow/image.tcl
 image: $(BUILD)/place/layout.png
 picture: doc/layout.png
 
+# The floorplan drawing with named macros, the keep-out and the edges. It depends on the final DEF
+# alone, so that drawing another build folder never reruns or stamps that folder's stages.
+.PHONY: floorplan-picture
+doc/floorplan.png: $(BUILD)/final/final.def flow/floorplan_image.py
+	klayout -zz -rd design=$< -rd out=$@ -rd width=1100 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -r flow/floorplan_image.py
+
+floorplan-picture: doc/floorplan.png
+
 # CHECKS
 check-floorplan: $(BUILD)/place/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl \
