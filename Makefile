@@ -191,3 +191,72 @@ signoff: gds four-state
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# HAND-OFF VIEWS
+# The views of one routed database and each one's check against it. VIEWS_FROM names the folder with
+# final.odb and final.def, and VIEWS_GDS its stream, so that the ECO's database goes through the same rules.
+.PHONY: views
+VIEWS_FROM    ?= $(BUILD)/final
+VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
+VIEWS_OUT     ?= $(BUILD)/views
+VIEWS_CORNERS := SS TT FF
+VIEWS_ENV      = VIEWS_FROM=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK)
+VIEWS_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK)
+
+define view_check
+	@mkdir -p $(@D)
+	python3 scripts/check_views.py $(1) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -1 $@
+endef
+
+$(VIEWS_OUT)/gds/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/lef/$(TOP).lef: $(VIEWS_FROM)/final.odb flow/views_abstract.tcl flow/pin_order.txt $(VIEWS_SCRIPTS)
+	@mkdir -p $(VIEWS_OUT)/log
+	$(VIEWS_ENV) $(PNR_RUN) flow/views_abstract.tcl > $(VIEWS_OUT)/log/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_OUT)/log/abstract.log; exit 1; }
+$(VIEWS_OUT)/netlist/$(TOP).v $(VIEWS_OUT)/pins/pins.txt: $(VIEWS_OUT)/lef/$(TOP).lef ;
+
+# Each mode's constraints written out in a session like the final stage's, with the slack of a sample
+# of paths, and read back in a second session that measures the same paths.
+$(VIEWS_OUT)/sdc/%.sdc: constraints/%.sdc $(VIEWS_FROM)/final.odb flow/views_sdc.tcl $(SDC_ALL) $(VIEWS_SCRIPTS)
+	@mkdir -p $(@D) $(VIEWS_OUT)/log $(VIEWS_OUT)/check
+	SDC_FILE=$< SDC_STANDALONE=$@ SLACK_OUT=$(VIEWS_OUT)/check/$*.original.slack $(VIEWS_ENV) \
+	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_OUT)/log/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/log/sdc_$*.log; exit 1; }
+
+$(VIEWS_OUT)/check/sdc_%.txt: $(VIEWS_OUT)/sdc/%.sdc
+	SDC_FILE=$< SLACK_PINS=$(VIEWS_OUT)/check/$*.original.slack SLACK_OUT=$(VIEWS_OUT)/check/$*.standalone.slack \
+	  $(VIEWS_ENV) $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_OUT)/log/sdc_$*_readback.log 2>&1 \
+	  || { tail -20 $(VIEWS_OUT)/log/sdc_$*_readback.log; exit 1; }
+	$(call view_check,sdc --original $(VIEWS_OUT)/check/$*.original.slack --standalone $(VIEWS_OUT)/check/$*.standalone.slack)
+
+# Timing model and parasitics, one corner a session. The SRAMs have a typical view only, which every
+# corner reads.
+$(VIEWS_OUT)/lib/$(TOP)_%.lib: $(VIEWS_OUT)/sdc/func.sdc $(VIEWS_FROM)/final.odb flow/views_timing.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_OUT)/log
+	VIEWS_CORNER=$* VIEWS_LIBS="$(call lib_set,$*)" VIEWS_SDC=$< $(VIEWS_ENV) \
+	  $(PNR_RUN) flow/views_timing.tcl > $(VIEWS_OUT)/log/timing_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/log/timing_$*.log; exit 1; }
+$(VIEWS_OUT)/spef/$(TOP)_%.spef: $(VIEWS_OUT)/lib/$(TOP)_%.lib ;
+
+$(VIEWS_OUT)/check/liberty_%.txt: $(VIEWS_OUT)/lib/$(TOP)_%.lib scripts/check_views.py
+	$(call view_check,liberty --lib $< --report $(VIEWS_OUT)/check/ports_$*.rpt --sdc $(VIEWS_OUT)/check/model_$*.sdc)
+
+$(VIEWS_OUT)/check/lef.txt: $(VIEWS_OUT)/lef/$(TOP).lef scripts/check_views.py
+	$(call view_check,lef --lef $< --def $(VIEWS_FROM)/final.def)
+
+$(VIEWS_OUT)/check/pins.txt: $(VIEWS_OUT)/pins/pins.txt scripts/check_views.py
+	$(call view_check,pins --table $< --def $(VIEWS_FROM)/final.def --order flow/pin_order.txt)
+
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/spef/$(TOP)_$(corner).spef)
+$(VIEWS_OUT)/check/spef.txt: $(VIEWS_SPEF) $(VIEWS_OUT)/netlist/$(TOP).v scripts/check_views.py
+	$(call view_check,spef --netlist $(VIEWS_OUT)/netlist/$(TOP).v --spef $(VIEWS_SPEF))
+
+VIEWS_FILES := $(VIEWS_OUT)/gds/$(TOP).gds $(VIEWS_OUT)/lef/$(TOP).lef $(VIEWS_OUT)/netlist/$(TOP).v \
+               $(VIEWS_OUT)/pins/pins.txt $(VIEWS_SPEF) $(foreach mode,func shift,$(VIEWS_OUT)/sdc/$(mode).sdc) \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lib/$(TOP)_$(corner).lib)
+views: $(VIEWS_FILES) $(VIEWS_OUT)/check/lef.txt $(VIEWS_OUT)/check/pins.txt $(VIEWS_OUT)/check/spef.txt \
+       $(foreach mode,func shift,$(VIEWS_OUT)/check/sdc_$(mode).txt) \
+       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/check/liberty_$(corner).txt)
