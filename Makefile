@@ -180,7 +180,19 @@ pytest:
 four-state:
 	scripts/four_state_check.sh
 
-ci: bench pytest four-state ci-flow equiv early
+# Unit benches, each built and run on its own.
+.PHONY: unit
+UNIT_OUT ?= build/unit
+unit:
+	python3 tb/unit/run_unit.py --out $(UNIT_OUT) --jobs $(THREADS)
+
+# Every bench run in the simulator with the bench's own assertions on the design's insides, which the
+# sign-off bench may not bind.
+.PHONY: bench-assertions
+bench-assertions:
+	scripts/run_bench.sh -j $(THREADS)
+
+ci: bench pytest four-state ci-flow equiv early unit bench-assertions
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the

@@ -75,7 +75,8 @@
       "+test=qp_state",
       "+test=errors",
       "+test=lsq",
-      "+test=ring"
+      "+test=ring",
+      "+test=lsq_deep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,9 +16,10 @@ while getopts "r:s:j:" option; do
 done
 shift $((OPTIND - 1))
 
+# Every run that the design file lists, unless some are named.
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  TESTS=(workload latency core_reset ring_reset pool slots stalls qp_state errors lsq ring)
+  mapfile -t TESTS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
 BUILD=build/bench/verilator-$START

@@ -7,3 +7,4 @@ tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/nto_tb_pkg.sv
 tb/nto_bench.sv
 tb/appledore_nto_tb.sv
+tb/nto_qp_state_checks.sv

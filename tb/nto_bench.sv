@@ -2423,21 +2423,14 @@ package nto_bench_pkg;
       check_counters();
     endtask
 
-    // Round robin, full and disabled queues, and CQE queue numbers
-    task test_lsq();
+    // NUM_LSQ is one above the last LSQ_CONFIG that answers without ERROR
+    task find_num_lsq();
       logic [31:0] data;
       bit error;
       bit answered;
       int low;
       int high;
       int middle;
-      int unsigned submitted;
-      int lid;
-      watchdog = 60000;
-      traffic_defaults();
-      power_on();
-
-      // NUM_LSQ is one above the last LSQ_CONFIG that answers without ERROR
       low = 31;
       high = MAX_LSQ;
       ring_access(1'b0, REG_LSQ_CONFIG + 12'(4 * low), 32'd0, data, error, answered);
@@ -2450,7 +2443,17 @@ package nto_bench_pkg;
       end
       num_lsq = high;
       last_lsq = num_lsq - 1;
-      $display("BENCH NOTE lsq: NUM_LSQ %0d", num_lsq);
+      $display("BENCH NOTE %s: NUM_LSQ %0d", test_name, num_lsq);
+    endtask
+
+    // Round robin, full and disabled queues, and CQE queue numbers
+    task test_lsq();
+      int unsigned submitted;
+      int lid;
+      watchdog = 60000;
+      traffic_defaults();
+      power_on();
+      find_num_lsq();
       reg_expect_error(1'b1, REG_LSQ_CONFIG + 12'(4 * num_lsq), 32'h0000_8001);
 
       configure(0, 0);
@@ -2597,6 +2600,103 @@ package nto_bench_pkg;
       release_cqes();
       wait_idle(8000);
       rr_exact = 1'b1;
+    endtask
+
+    task release_queue_cqes(input int q, input int count);
+      int released;
+      released = 0;
+      for (int i = 0; i < cqe_pending.size() && released < count; i++) begin
+        if (int'(cqe_pending[i].data[95:80]) == q && cqe_pending[i].due == NEVER) begin
+          cqe_pending[i].due = cycle + released;
+          released++;
+        end
+      end
+      if (released < count) fail($sformatf("bench: %0d held CQEs of queue %0d, %0d asked for", released, q, count));
+    endtask
+
+    // The register is read once every released CQE has had its response, since the specification
+    // does not say how soon after its handshake a CQE leaves the occupancy.
+    task drain_queue_to(input int q, input int level);
+      int waited;
+      release_queue_cqes(q, lsq_occupancy[q] - level);
+      waited = 0;
+      while ((lsq_occupancy[q] > level || response_order.size() > 0) && waited < 4000) begin
+        @(core_tick);
+        waited++;
+      end
+      check(lsq_occupancy[q] == level && response_order.size() == 0,
+            $sformatf("bench: queue %0d at %0d entries with %0d responses due, %0d wanted", q, lsq_occupancy[q],
+                      response_order.size(), level));
+      wait_cycles(32);
+      lsq_expect(q);
+    endtask
+
+    // More than 256 entries outstanding in one queue, against its depth and back to empty
+    task test_lsq_deep();
+      int deep;
+      int shallow;
+      int depth;
+      int waiting;
+      int levels [$];
+      int unsigned submitted;
+      watchdog = 60000;
+      traffic_defaults();
+      power_on();
+      find_num_lsq();
+      configure(0, 0);
+      prp_list_reads = 1'b0;
+      cqe_latency_min = 10;
+      cqe_latency_max = 30;
+
+      // A queue in the upper half, so that its number has high bits set, and a shallow one that
+      // fills first. Every other queue stays disabled.
+      deep = (num_lsq > 99) ? 99 : num_lsq - 1;
+      shallow = 2;
+      depth = 600;
+      waiting = 4;
+      lsq_config(shallow, 3, 1'b1);
+      lsq_config(deep, depth, 1'b1);
+
+      // fill both queues, with entries left waiting
+      cqe_hold_all = 1'b1;
+      rr_exact = 1'b1;
+      submitted = count_submissions;
+      for (int i = 0; i < depth + 3 + waiting; i++) send_capsule(read_capsule($urandom_range(255), 1));
+      for (int waited = 0; count_submissions < submitted + depth + 3 && waited < 20000; waited++) @(core_tick);
+      wait_cycles(300);
+      check(count_submissions == submitted + depth + 3,
+            $sformatf("%0d entries submitted with room for %0d", count_submissions - submitted, depth + 3));
+      lsq_expect(deep);
+      lsq_expect(shallow);
+
+      // each CQE of the deep queue lets one waiting entry in
+      release_queue_cqes(deep, waiting);
+      wait_cycles(300);
+      check(count_submissions == submitted + depth + 3 + waiting,
+            $sformatf("%0d of %0d waiting entries sent after the deep queue got room",
+                      count_submissions - submitted - depth - 3, waiting));
+      lsq_expect(deep);
+      lsq_expect(shallow);
+
+      // down across 512 and 256, read at each step
+      levels = {513, 512, 511, 300, 257, 256, 255, 254, 100, 0};
+      foreach (levels[i]) drain_queue_to(deep, levels[i]);
+      lsq_expect(shallow);
+
+      // the emptied queue takes entries again
+      submitted = count_submissions;
+      for (int i = 0; i < 8; i++) send_capsule(read_capsule($urandom_range(255), 1));
+      for (int waited = 0; count_submissions < submitted + 8 && waited < 2000; waited++) @(core_tick);
+      check(count_submissions == submitted + 8, "entries not sent to the emptied deep queue");
+      wait_cycles(20);
+      lsq_expect(deep);
+
+      rr_exact = 1'b0;
+      cqe_hold_all = 1'b0;
+      release_cqes();
+      wait_idle(10000);
+      check_counters();
+      check_occupancies();
     endtask
 
     task reg_expect_counter(input logic [11:0] address, input string name);
@@ -2819,6 +2919,7 @@ package nto_bench_pkg;
         "qp_state":   test_qp_state();
         "errors":     test_errors();
         "lsq":        test_lsq();
+        "lsq_deep":   test_lsq_deep();
         "ring":       test_ring();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
