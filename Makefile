@@ -155,6 +155,12 @@ scan-sim: $(BUILD)/place/place.odb
 check-vt: $(BUILD)/place/place.odb
 	python3 scripts/check_vt.py $(BUILD)/place/place.def
 
+# Share of flops behind a clock gate in the final netlist, with the reason for every register left on a
+# free clock.
+.PHONY: clock-gating
+clock-gating: $(BUILD)/final/final.odb
+	python3 scripts/clock_gating.py $(BUILD)/final/final.v
+
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/place.def --out build/signoff-early
 
@@ -200,6 +206,7 @@ ci: bench pytest four-state ci-flow equiv early unit bench-assertions
 signoff: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
+	$(MAKE) clock-gating
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

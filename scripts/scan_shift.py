@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 12
+CLOCKS = ("clk", "ring_clk")
 CELL_SUFFIX = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 KIT_FILES = ["AO", "INVBUF", "OA", "SIMPLE"]
@@ -15,6 +16,7 @@ OWN_MODELS = ["tests/scan/SDFHx1_ASAP7_75t_R.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv
               "tb/cells/DFFASRHQNx1_ASAP7_75t_R.sv"]
 MACRO_DIR = ROOT / "tb" / "macros"
 BENCH = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
+SETTINGS = ROOT / "flow" / "settings.tcl"
 
 
 class ScanError(Exception):
@@ -61,6 +63,13 @@ def drivers_of(instances, assigns):
 def base_of(cell):
     match = CELL_SUFFIX.match(cell)
     return match.group(1) if match else cell
+
+
+def ring_chain(settings):
+    match = re.search(r"^\s*set\s+scan_ring_chain\s+(\d+)", Path(settings).read_text(), re.M)
+    if not match:
+        raise ScanError(f"no scan_ring_chain in {settings}")
+    return int(match.group(1))
 
 
 # CHAIN TRACE
@@ -163,8 +172,13 @@ def simulate(netlist, cells, depth, out, jobs):
     if run.returncode != 0 or "SCAN DONE" not in text:
         raise ScanError(f"simulation did not finish, see {out / 'run.log'}")
     results = {}
-    for index, length, inverted in re.findall(r"SCAN CHAIN (\d+) LENGTH (\d+) INVERTED (\d)", text):
-        results[int(index)] = (int(length), int(inverted))
+    for clock, index, length, inverted in re.findall(r"SCAN (\w+) CHAIN (\d+) LENGTH (\d+) INVERTED (\d)", text):
+        results[clock, int(index)] = ("shifted", int(length), int(inverted))
+    for clock, index, moved in re.findall(r"SCAN (\w+) CHAIN (\d+) NONE MOVED (\d)", text):
+        results[clock, int(index)] = ("moved" if moved == "1" else "still", None, None)
+    missing = [f"{clock} {index}" for clock in CLOCKS for index in range(CHAINS) if (clock, index) not in results]
+    if missing:
+        raise ScanError("no result for chain " + ", ".join(missing))
     return results
 
 
@@ -173,6 +187,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/place/place.v")
     parser.add_argument("--out", default="build/scan_sim")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--settings", default=str(SETTINGS))
     args = parser.parse_args()
 
     netlist = Path(args.netlist).resolve()
@@ -181,6 +196,11 @@ def main():
         print(f"scan shift: FAIL, no netlist at {args.netlist}")
         return 1
     out.mkdir(parents=True, exist_ok=True)
+    try:
+        ring = ring_chain(args.settings)
+    except (OSError, ScanError) as error:
+        print(f"scan shift: FAIL, {error}")
+        return 1
 
     instances, assigns = parse_netlist(netlist)
     drivers = drivers_of(instances, assigns)
@@ -200,7 +220,7 @@ def main():
         for flop in flops:
             on_chains[flop] = on_chains.get(flop, 0) + 1
     orphans = sorted(scan_flops - set(on_chains))
-    shared = sorted(flop for flop, count in on_chains.items() if count > 1)
+    repeated = sorted(flop for flop, count in on_chains.items() if count > 1)
 
     # SHIFT
     depth = max([length for length, _ in traced.values()] + [len(scan_flops) // CHAINS]) + 8
@@ -212,27 +232,33 @@ def main():
         return 1
 
     # REPORT
+    # Each chain must pass the pattern in the turn of its own clock and stay still in the other.
     failed = False
-    print(f"{'chain':>5}  {'traced':>6}  {'shifted':>7}  {'inversions':>10}  result")
+    print(f"{'chain':>5}  {'clock':>8}  {'traced':>6}  {'shifted':>7}  {'inversions':>10}  {'other turn':>10}  result")
     for index in range(CHAINS):
+        own = CLOCKS[1] if index == ring else CLOCKS[0]
+        other = CLOCKS[0] if index == ring else CLOCKS[1]
         length, parity = traced.get(index, (None, None))
-        shifted, inverted = simulated.get(index, (None, None))
+        state, shifted, inverted = simulated[own, index]
+        rest = simulated[other, index][0]
         if index in problems:
             verdict = f"FAIL, trace {problems[index]}"
-        elif shifted is None:
-            verdict = "FAIL, pattern never seen at scan_out"
+        elif state != "shifted":
+            verdict = f"FAIL, pattern never seen at scan_out in the {own} turn"
         elif (shifted, inverted) != (length, parity):
             verdict = "FAIL, shift differs from the trace"
+        elif rest != "still":
+            verdict = f"FAIL, scan_out changes in the {other} turn"
         else:
             verdict = "PASS"
         failed |= verdict != "PASS"
         shown = "odd" if inverted == 1 else "even" if inverted == 0 else "-"
-        print(f"{index:>5}  {length if length is not None else '-':>6}  {shifted if shifted is not None else '-':>7}  "
-              f"{shown:>10}  {verdict}")
-    print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains, {len(orphans)} on none, {len(shared)} on two")
-    if orphans or shared:
+        print(f"{index:>5}  {own:>8}  {length if length is not None else '-':>6}  "
+              f"{shifted if shifted is not None else '-':>7}  {shown:>10}  {rest:>10}  {verdict}")
+    print(f"{len(scan_flops)} scan flops, {len(on_chains)} on chains, {len(orphans)} on none, {len(repeated)} on two")
+    if orphans or repeated:
         failed = True
-        for flop in (orphans + shared)[:5]:
+        for flop in (orphans + repeated)[:5]:
             print(f"  not on exactly one chain: {flop}")
     print("scan shift: " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

@@ -52,9 +52,19 @@ module scan_shift_tb;
   appledore_nto dut (.*);
 
   // SHIFT CLOCKS
-  // Both clocks run at the shift period and in phase, since no chain crosses between them.
-  always #5.0 clk = ~clk;
-  always #5.0 ring_clk = ~ring_clk;
+  // The clocks take turns at the shift period: clk shifts while ring_clk stays low, then ring_clk
+  // shifts while clk stays low. A chain that mixes the two domains then stalls at its first flop of
+  // the resting clock in both turns, so it repeats old bits instead of passing the pattern on.
+  localparam realtime PERIOD = 10.0;
+
+  task automatic pulse(input bit ring);
+    if (ring) ring_clk = 1'b1;
+    else clk = 1'b1;
+    #(PERIOD / 2);
+    if (ring) ring_clk = 1'b0;
+    else clk = 1'b0;
+    #(PERIOD / 2);
+  endtask
 
   // SHIFT
   // Zeros fill every chain, a random pattern follows, and zeros again push it out. Input k is applied
@@ -71,23 +81,26 @@ module scan_shift_tb;
     return 1'b1;
   endfunction
 
-  initial begin
-    bit found;
-    if (!$value$plusargs("depth=%d", depth)) begin
-      $display("SCAN ERROR no +depth given");
-      $finish;
-    end
-    total = 2 * depth + SPAN + 2;
-    pattern = new[total];
-    seen = new[total];
+  task automatic shift(input bit ring);
+    string       clock_name;
+    logic [11:0] moved;
+    bit          found;
+
+    clock_name = ring ? "ring_clk" : "clk";
     for (int k = 0; k < total; k++) begin
       pattern[k] = (k >= depth && k < depth + SPAN) ? 12'($urandom()) : 12'd0;
     end
 
     for (int k = 0; k < total; k++) begin
-      @(negedge clk);
+      pulse(ring);
       seen[k] = scan_out;
       scan_in = pattern[k];
+    end
+
+    // chains that moved at all
+    moved = '0;
+    for (int k = 1; k < total; k++) begin
+      moved = moved | (seen[k] ^ seen[0]);
     end
 
     // lag and polarity of each chain
@@ -96,13 +109,27 @@ module scan_shift_tb;
       for (int lag = 1; lag <= depth + 1 && !found; lag++) begin
         for (int inverted = 0; inverted < 2 && !found; inverted++) begin
           if (shows_pattern(chain, lag, 1'(inverted))) begin
-            $display("SCAN CHAIN %0d LENGTH %0d INVERTED %0d", chain, lag, inverted);
+            $display("SCAN %s CHAIN %0d LENGTH %0d INVERTED %0d", clock_name, chain, lag, inverted);
             found = 1'b1;
           end
         end
       end
-      if (!found) $display("SCAN CHAIN %0d NONE", chain);
+      if (!found) $display("SCAN %s CHAIN %0d NONE MOVED %0d", clock_name, chain, moved[chain]);
     end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("depth=%d", depth)) begin
+      $display("SCAN ERROR no +depth given");
+      $finish;
+    end
+    total = 2 * depth + SPAN + 2;
+    pattern = new[total];
+    seen = new[total];
+
+    #(PERIOD / 2);
+    shift(1'b0);
+    shift(1'b1);
     $display("SCAN DONE");
     $finish;
   end
