@@ -107,6 +107,14 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - about 2,600
      - 0
      - 6,429 um2
+   * - R07, outline from the routed area
+     - GDS, sign-off, SIGNOFF PASS
+     - +100.0 ps
+     - 0
+     - +5.8 ps
+     - 123
+     - 0
+     - 6,248 um2
 
-The last row is the layout that the README reports. Its figures are in
+The last row is the frozen layout that the README reports. Its figures are in
 runs/signoff.csv.
