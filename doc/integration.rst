@@ -108,7 +108,166 @@ the committed pin-order file of the flow, which the hand-off ships.
 Power
 -----
 
-Signals use M1 to M7. The block's power straps are on M8 and M9, and the DPU
-grid lands on the M9 straps. The block is held to a static drop of 3% per rail
-at its own level, with 5 mW for each SRAM macro. The DPU's own grid drop adds
-to it, so the chip budget must leave room for both.
+Signals use M1 to M7. The block's power straps are on M8 and M9. The M9
+straps run north to south, 0.96 um wide, one VDD and one VSS strap in every
+4 um. The DPU grid lands on them where its straps on the layer above cross
+them. The block was analysed with those straps alternating VDD and VSS every
+12 um, so that each supply lands every 24 um up the block, from 6 um (VDD) and
+18 um (VSS) above the die's south edge, on every M9 wire of its own net. A top
+grid with fewer landing points must be analysed again with the block.
+
+The block is held to a static drop of 3% per rail at its own level, with 5 mW
+for each SRAM macro. The DPU's own grid drop adds to it, so the chip budget
+must leave room for both. The worst drop of the block is at the free pool's
+macros in the north-west (see the README for the figures of the delivered
+layout).
+
+Late change
+-----------
+
+With the late change, a capsule of a disabled queue pair is refused, so
+software must enable each queue pair (set-up step 4) after every core reset
+before the host sends capsules on it. ``CONTROL.LBA_SHIFT`` must be changed
+only while the port is idle.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one routed database and checks each one
+against the layout that it came from. ``VIEWS_FROM`` names the folder that
+holds ``final.odb`` and ``final.def`` (by default the flow's final stage),
+``VIEWS_GDS`` its stream, and ``VIEWS_OUT`` the output folder (by default
+``views`` in the build folder). The ECO's database is handed off with the same
+rules by pointing these at its own folder and GDS::
+
+   make views VIEWS_FROM=<eco build>/final VIEWS_GDS=<eco build>/gds/appledore_nto.gds
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``VIEWS_OUT``
+     - How it is made
+   * - GDS
+     - ``gds/appledore_nto.gds``
+     - Copy of the stream of the same database
+   * - Abstract LEF
+     - ``lef/appledore_nto.lef``
+     - The layout tool's abstract writer, then rewritten by script as below
+   * - Timing model
+     - ``lib/appledore_nto_SS.lib``, ``_TT``, ``_FF``
+     - One session a corner, on that corner's parasitics
+   * - Parasitics
+     - ``spef/appledore_nto_SS.spef``, ``_TT``, ``_FF``
+     - Extracted in the same session as the corner's model
+   * - Netlist
+     - ``netlist/appledore_nto.v``, ``appledore_nto.physical.v``
+     - Logical netlist without taps and fill, and the physical one with every
+       cell and the supply connections
+   * - Constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - Each mode read as the final stage reads it, then written out whole
+   * - Pin order
+     - ``pins/pin_order.txt``, ``pins/pins.txt``
+     - The committed pin-order file, and every pin with its edge, layer and
+       centre from the database
+
+Abstract
+~~~~~~~~
+
+The abstract contains the 1,628 signal pins as placed, on M4 along the west
+and east edges and on M5 along the north and south edges. ``VDD`` and ``VSS``
+are given as their M8 and M9 straps. The DPU grid lands on the M9 straps,
+which are left open. M1 to M8 are obstructed over the whole block, with one
+exception: over the process and voltage monitor's keep-out (20 x 35 um) M1 to
+M4 are open, so that the top can place the monitor there and wire it. The
+opening is the keep-out's routing blockage as the database holds it. The halo of
+3 um around it is inside the block's own obstruction. M8 is obstructed
+because, besides its straps, it holds about 23,000 landing pads of the via
+stacks under the M9 straps.
+
+The abstract writer alone gives the supplies only their M9 straps and closes
+every layer over the whole die, the keep-out included, so the script replaces
+its supply pins and its obstructions.
+
+Timing model
+~~~~~~~~~~~~
+
+Each corner's model is written in a session that has only that corner's cell
+libraries loaded. With several corners loaded, the fast model takes the slow
+clock-to-output. The model is written from the standalone functional
+constraints less the ``set_driving_cell`` of ``clk`` and ``ring_clk``, because
+the model writer adds a clock port's driving cell to every arc and the top
+would then count its own clock driver twice.
+
+Note these properties of the models when they are used at the top:
+
+- The setup and hold arcs at the inputs include the block's 5% derate.
+  The clock-to-output arcs do not, so the top's own derate applies to them.
+- Exceptions given with ``-to`` or ``-through`` are left out of the model.
+  The only ones in the constraints are the ``clk`` to ``ring_clk`` crossings,
+  which lie inside the block.
+- 122 outputs have no arc, because a tie cell drives them. They are bits of
+  ``nq_sqe_data``, ``nq_prp_rsp_data`` and ``tp_wr_data`` that are constant
+  in this design.
+- The kit's extraction rules have one model, so the three SPEF files contain
+  the same wires and only the cell libraries differ between corners.
+
+The SRAM macros have a typical view only, which every corner reads with a
+derate of 10% either way. Every figure of the models and of these notes on a
+path through an SRAM is therefore an estimate, at SS and FF alike.
+
+Constraints
+~~~~~~~~~~~
+
+``sdc/func.sdc`` and ``sdc/shift.sdc`` source nothing. Each is written after
+the mode's constraints are read on the routed database with both corners
+loaded, as the final stage reads them, so the port budgets carry the reference
+pins that the mean clock arrival chose on this database. A rebuilt database
+needs the file written again. The driving cell is named without its library,
+so that a session at any corner can read it. The files are in ps and fF.
+
+Checks
+~~~~~~
+
+Every view is checked against the layout that it came from, and ``make
+views`` fails if a check fails or cannot run. The reports are in
+``check/`` in the output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Limit
+   * - Timing model
+     - Setup and hold at 8 inputs and late and early clock-to-output at 8
+       outputs, across the three interfaces, against the block's own paths
+       at the same corner and the same port slew and load
+     - 3 ps
+   * - Abstract
+     - Size against the die, every signal pin's layer and rectangle against
+       the DEF, edge layers, supply straps against the DEF's, obstructed area
+       on each layer against the die less the DEF's keep-out
+     - exact
+   * - Parasitics
+     - Every extracted net is a netlist net, and every netlist net with two
+       or more connections is extracted
+     - exact
+   * - Constraints
+     - Slack at both corners, setup and hold, of every port and of the
+       endpoints of the 20 worst paths of each group, under the original
+       and under the standalone file
+     - 0.001 ps
+   * - Pin order
+     - Every pin's layer and centre against the DEF, the order along each
+       edge against the pin-order file, and each edge's span
+     - exact
+
+Each check was run once on a bad input and failed: the FF model against the
+SS paths (32 of 32 arcs off), the abstract writer's own output (13 faults) and
+an abstract with one pin moved by 96 nm, a SPEF with 20 nets removed, the
+functional constraints without their reference pins (6,132 of 6,210 timed
+pins differ), a pin-order file with two neighbouring pins swapped, and a
+missing input file.
