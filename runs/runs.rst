@@ -115,6 +115,14 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123
      - 0
      - 6,248 um2
+   * - R08, make signoff from a fresh clone
+     - GDS, sign-off, own scripts, SIGNOFF PASS
+     - +100.0 ps
+     - 0
+     - +5.8 ps
+     - 123
+     - 0
+     - 6,248 um2
 
 The last row is the frozen layout that the README reports. Its figures are in
 runs/signoff.csv.
