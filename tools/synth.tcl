@@ -25,8 +25,13 @@ link_design $top
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 # BUILD
-# The inner stages change nothing in the netlist, and guide the equivalence check.
-synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
+# The inner stages change nothing in the netlist, and guide the equivalence check. A late change is
+# built after the choices of the frozen run (SYNTH_LIKE), so that its netlist stays close to that one.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages {*}$like
 
 write_netlist $out/netlist.v
 report_cell_usage > $out/cells.rpt
@@ -35,3 +40,4 @@ report_checks -path_count 20 -group_path_count 20 > $out/timing.rpt
 report_wns > $out/wns.rpt
 report_tns >> $out/wns.rpt
 report_memories > $out/memories.rpt
+report_choices > $out/choices.txt

@@ -11,6 +11,8 @@ PNR_CHECKED_RUN = $(PNR) --run-record $(@D)/run.json --no-guess -exit -no_splash
 PNR_CHECKS    := tools/pnr_checks.tcl
 # Options of the layout stages that only this tool takes.
 PNR_STAGE_HOOK := tools/pnr_stages.tcl
+# Options of the late change's repair that only this tool takes.
+PNR_CHANGE_HOOK := tools/pnr_change.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM           := poppy
