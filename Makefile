@@ -211,6 +211,102 @@ signoff: gds four-state
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# LATE CHANGE
+# The change is applied as patches to a copy of the sources, synthesized with the frozen settings and
+# laid onto the frozen routed database, whose sources stay as they are. ECO_FROZEN is the frozen build.
+ECO_BUILD   ?= build/eco
+ECO_FROZEN  ?= $(BUILD)
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# Registers that the equivalence check found changed where the patch search did not. Their logic is
+# copied from the patched netlist too.
+ECO_EXACT   ?= $(wildcard eco/exact_registers.txt)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_COPIED  := rtl tb model tests design.json
+ECO_LAYOUT  := $(ECO_BUILD)/layout
+
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds eco-compare eco-signoff
+
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | sort),$(ECO_PATCHES))
+
+# The copied design file names the patched sources, so that sign-off reads them.
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# The frozen sources go through synthesis once more for the choices that the change is built after,
+# and must give the frozen netlist byte for byte.
+$(ECO_BUILD)/frozen-synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk $(ECO_FROZEN)/synth/netlist.v,$(RTL) NUM_LSQ=$(NUM_LSQ) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+
+$(ECO_BUILD)/frozen-synth/netlist.v: SYNTH_OUT = $(ECO_BUILD)/frozen-synth
+$(ECO_BUILD)/frozen-synth/netlist.v: $(ECO_BUILD)/frozen-synth/inputs.sha
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_PARAMETERS="NUM_LSQ=$(NUM_LSQ)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/netlist.v $(ECO_FROZEN)/synth/netlist.v || { echo "frozen netlist differs"; rm $@; exit 1; }
+
+$(ECO_BUILD)/synth/inputs.sha: FORCE | $(ECO_SRC)/design.json $(ECO_BUILD)/frozen-synth/inputs.sha
+	$(call stamp,$(ECO_SRC)/inputs.sha $(ECO_BUILD)/frozen-synth/inputs.sha,$(ECO_SRC))
+
+$(ECO_BUILD)/synth/netlist.v: SYNTH_OUT = $(ECO_BUILD)/synth
+$(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha $(ECO_BUILD)/frozen-synth/netlist.v
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_SOURCES="$$(sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f)" SYNTH_LIKE=$(ECO_BUILD)/frozen-synth/choices.txt \
+	SYNTH_PARAMETERS="NUM_LSQ=$(NUM_LSQ)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@tail -3 $(@D)/cells.rpt
+
+eco-synth: $(ECO_BUILD)/synth/netlist.v
+
+# The difference between the frozen and the patched netlist, as database edits.
+$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py $(ECO_EXACT)
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --frozen $(ECO_FROZEN)/synth/netlist.v --changed $< --layout $(ECO_FROZEN)/final/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) $(if $(ECO_EXACT),--exact $(ECO_EXACT)) \
+	  --tcl $@ --report $(@D)/patch.rpt
+
+eco-patch: $(ECO_BUILD)/patch/edits.tcl
+
+# The edits go onto the frozen final database. Only new cells are placed, and only their nets and
+# those of reconnected pins are routed again.
+$(ECO_LAYOUT)/inputs.sha: FORCE | $(ECO_BUILD)/patch/edits.tcl
+	$(call stamp,$(ECO_FROZEN)/final/final.odb $(ECO_BUILD)/patch/edits.tcl $(FLOW_COMMON) flow/change_layout.tcl $(PNR_CHANGE_HOOK) $(SDC_ALL),$(TOP))
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/inputs.sha
+	$(LAYOUT_ENV) STAGE_IN=$(ECO_FROZEN)/final/final.odb CHANGE_EDITS=$(ECO_BUILD)/patch/edits.tcl PNR_CHANGE_HOOK=$(PNR_CHANGE_HOOK) \
+	  $(PNR_RUN) flow/change_layout.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
+	@cat $(@D)/change.timing
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+
+$(ECO_BUILD)/gds/$(TOP).gds: $(ECO_LAYOUT)/final.odb flow/gds.py
+	@mkdir -p $(@D)
+	klayout -zz -rd design=$(ECO_LAYOUT)/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+eco-gds: $(ECO_BUILD)/gds/$(TOP).gds
+
+# Outline, pins and macros against the frozen layout, and the share of frozen instances that moved.
+# The report stays when the comparison fails, so the target is a mark of its own.
+$(ECO_BUILD)/compare.pass: $(ECO_LAYOUT)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py --frozen $(ECO_FROZEN)/final/final.def --changed $(ECO_LAYOUT)/final.def \
+	  --report $(ECO_BUILD)/compare.rpt || { tail -20 $(ECO_BUILD)/compare.rpt; exit 1; }
+	@grep -A8 '^instances' $(ECO_BUILD)/compare.rpt
+	@touch $@
+
+eco-compare: $(ECO_BUILD)/compare.pass
+
+eco-signoff: eco-gds eco-compare
+	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j 4
+	python3 scripts/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --out $(ECO_BUILD)/scan_sim --jobs $(THREADS)
+
 # HAND-OFF VIEWS
 # The views of one routed database and each one's check against it. VIEWS_FROM names the folder with
 # final.odb and final.def, and VIEWS_GDS its stream, so that the ECO's database goes through the same rules.
