@@ -95,6 +95,7 @@ global_route: $(BUILD)/global_route/global_route.odb
 route: $(BUILD)/route/route.odb
 eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
+$(BUILD)/final/final.def $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and puts the drawn cells in. The SRAMs have
@@ -202,7 +203,9 @@ ci: bench pytest four-state ci-flow equiv early unit bench-assertions
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
-# final layout: scan shift through every chain, the SLVT share, the floorplan and four-state checks.
+# final layout: scan shift through every chain, clock gating, the SLVT share, the floorplan and
+# four-state checks. Then the same for the late change on that layout, and the hand-off views of the
+# late change's layout, which is the one delivered.
 signoff: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
@@ -210,6 +213,8 @@ signoff: gds four-state
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	$(MAKE) eco-signoff
+	$(MAKE) views VIEWS_FROM=$(ECO_LAYOUT) VIEWS_GDS=$(ECO_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(ECO_BUILD)/views
 
 # LATE CHANGE
 # The change is applied as patches to a copy of the sources, synthesized with the frozen settings and
@@ -306,6 +311,10 @@ eco-compare: $(ECO_BUILD)/compare.pass
 eco-signoff: eco-gds eco-compare
 	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j 4
 	python3 scripts/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --out $(ECO_BUILD)/scan_sim --jobs $(THREADS)
+	python3 scripts/clock_gating.py $(ECO_LAYOUT)/final.v
+	python3 scripts/check_vt.py $(ECO_LAYOUT)/final.def
+	python3 scripts/check_floorplan.py --routed --def $(ECO_LAYOUT)/final.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # HAND-OFF VIEWS
 # The views of one routed database and each one's check against it. VIEWS_FROM names the folder with
