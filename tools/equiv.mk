@@ -43,3 +43,46 @@ sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output\( *\[[0-9]*:0\]\) scan_out;/\1wir
 cd "$$(realpath $(BUILD))" && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1; \
   status=$$?; grep -h 'Verdict' equiv/run.log; exit $$status
 endef
+
+# LATE CHANGE
+# The frozen synthesized netlist against the patched sources. The designs differ, so exit 1 is the
+# outcome the rule expects, and the report names the registers that the change reaches. Any other
+# exit, or a report that equiv_changed.py cannot read, stops the rule.
+ECO_EQUIV_OUT = $(ECO_BUILD)/patch/equiv
+define ECO_EQUIV_JOB
+input_paths:
+  - ['equiv/reference.v', 'equiv/reference.v.boxes']
+  - ['equiv/netlist.v', 'equiv/reference.v.boxes']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+no_guess: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['$(realpath $(ECO_FROZEN)/synth/stages)']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_BUDGET)
+max_reported_differences: 100000
+report_json: 'equiv/report.json'
+log_file: 'equiv/eqcheck.log'
+endef
+export ECO_EQUIV_JOB
+
+define ECO_EQUIV_RUN
+@mkdir -p $(ECO_EQUIV_OUT)
+rm -f $(ECO_EQUIV_OUT)/report.json
+$(SYNTH) ref --top $(TOP) -G NUM_LSQ=$(NUM_LSQ) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  --findings $(ECO_EQUIV_OUT)/reference.findings -o $(ECO_EQUIV_OUT)/reference.v \
+  $$(sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f) > $(ECO_EQUIV_OUT)/reference.log 2>&1 \
+  || { tail -20 $(ECO_EQUIV_OUT)/reference.log; exit 1; }
+cp $(ECO_FROZEN)/synth/netlist.v $(ECO_EQUIV_OUT)/netlist.v
+@printf '%s\n' "$$ECO_EQUIV_JOB" > $(ECO_EQUIV_OUT)/job.yaml
+cd "$$(realpath $(ECO_BUILD)/patch)" && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' equiv/run.log; [ $$status -eq 1 ] || { tail -5 equiv/run.log; exit 1; }
+python3 tools/equiv_changed.py --report $(ECO_EQUIV_OUT)/report.json --reference $(ECO_EQUIV_OUT)/reference.v \
+  --netlist $(ECO_EQUIV_OUT)/netlist.v --out $@
+endef
