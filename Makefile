@@ -222,9 +222,6 @@ signoff: gds four-state
 ECO_BUILD   ?= build/eco
 ECO_FROZEN  ?= $(BUILD)
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-# Registers that the equivalence check found changed where the patch search did not. Their logic is
-# copied from the patched netlist too.
-ECO_EXACT   ?= $(wildcard eco/exact_registers.txt)
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_COPIED  := rtl tb model tests design.json
 ECO_LAYOUT  := $(ECO_BUILD)/layout
@@ -268,11 +265,18 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha $(ECO_BUILD)/frozen-
 
 eco-synth: $(ECO_BUILD)/synth/netlist.v
 
+# Registers whose next state the change reaches, from an equivalence run of the frozen synthesized
+# netlist against the patched sources. Random values miss rare differences such as a counter carry,
+# so the patch search copies the whole logic of these registers.
+ECO_CHANGED := $(ECO_BUILD)/patch/changed_registers.txt
+$(ECO_CHANGED): $(ECO_SRC)/design.json $(ECO_FROZEN)/synth/netlist.v tools/equiv.mk tools/equiv_changed.py
+	$(ECO_EQUIV_RUN)
+
 # The difference between the frozen and the patched netlist, as database edits.
-$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py $(ECO_EXACT)
+$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py $(ECO_CHANGED)
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --frozen $(ECO_FROZEN)/synth/netlist.v --changed $< --layout $(ECO_FROZEN)/final/final.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) $(if $(ECO_EXACT),--exact $(ECO_EXACT)) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) --exact $(ECO_CHANGED) \
 	  --tcl $@ --report $(@D)/patch.rpt
 
 eco-patch: $(ECO_BUILD)/patch/edits.tcl

@@ -418,9 +418,10 @@ class Patch:
     def tie(self, master, pin):
         if master not in self.ties:
             name = new_name(master.split("x")[0].lower())
-            self.ties[master] = name
+            self.ties[master] = f"{name}_net"
             self.new.append((name, master))
-            self.lines.append(f"[[new_cell {master} {name}] findITerm {pin}] connect [new_net {name}]")
+            # The net takes a name of its own, since a netlist reader refuses a cell and a wire of one name.
+            self.lines.append(f"[[new_cell {master} {name}] findITerm {pin}] connect [new_net {name}_net]")
         return f"[$block findNet {self.ties[master]}]"
 
     # A reference to the net in the database, building the cells behind it where no frozen net
@@ -589,7 +590,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views, for pin directions")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty files, for the cell functions")
     parser.add_argument("--layout", required=True, help="frozen final DEF, for the cells that repair kept")
-    parser.add_argument("--exact", help="registers whose logic is copied from structural pairs only, one a line")
+    parser.add_argument("--exact", help="registers that an equivalence run found changed, one a line, whose logic is copied whole")
     parser.add_argument("--tcl", required=True, help="edits for the layout tool")
     parser.add_argument("--report", required=True)
     parser.add_argument("--most", type=int, default=2500, help="most new cells accepted")
