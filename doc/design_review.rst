@@ -238,4 +238,5 @@ changed design, whose bench is part of the change's patch.
      - CQEs come at the submission rate in the mixed run. Runs were added for
        a ring reset alone, a core reset while refusals wait, LIDs held by
        refusals and all 64 slots taken.
-     - ``late_mixed``, ``late_reset``, ``late_refusals``
+     - ``late_mixed``, ``late_reset``, ``late_ring_reset``, ``late_lids``,
+       ``late_slots``

@@ -376,8 +376,9 @@ register, so one scan flop is added. The slot limit is a compare of NLB
 against the slot's block count, a 16-way choice of constants on
 ``LBA_SHIFT``, beside the frozen SGL compare, and a compare of the SGL length
 against 131,072 for the other opcodes. Both terms join the refusal OR and the
-status choice. We expect some 40 to 100 new cells, placed with the rest of
-admission between the capsule buffer and the work-request FIFO.
+status choice. The change is some 240 cells of the synthesized netlist,
+placed with the rest of admission between the capsule buffer and the
+work-request FIFO. The ECO adds more, because it copies whole cones.
 
 The new path starts at the queue-pair response register and ends at the
 take decision. On the frozen layout the worst path from that register bank
@@ -392,10 +393,14 @@ ECO procedure
   to a copy of the sources in the build folder.
 - The ECO flow first synthesizes the frozen RTL again and must get the frozen
   netlist byte for byte. It then synthesizes the patched RTL with the same
-  settings, guided by the frozen run's choices, and matches the two netlists
-  from the registers, ports and macro pins inward. Only unmatched cells are
-  added to the routed database, and frozen cells left without loads are
-  removed.
+  settings, guided by the frozen run's choices.
+- A register's logic has changed when an equivalence run of the frozen
+  netlist against the patched RTL does not prove it, or when it reads the new
+  register. Random values on both netlists add the other sinks whose values
+  differ. The whole logic of each changed sink is copied from the patched
+  netlist, back to register outputs, ports and macro pins, and frozen cells
+  left without loads are removed. Reusing frozen gates inside a cone proved
+  unsafe, because layout repair had cloned and rebuilt some of them (run R10).
 - Frozen cells are locked. New cells are placed next to their connections,
   their nets and the reconnected ones are routed again incrementally, then
   the flow repairs, fills and streams the GDS.
