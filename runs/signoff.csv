@@ -20,3 +20,31 @@ appledore_nto,setup_slack_ns,0.10002
 appledore_nto,synth_cells,35146
 appledore_nto,timed_endpoints,51456
 appledore_nto,wire_length_um,524678
+appledore_nto_eco,bench_capsule_cycles,2400
+appledore_nto_eco,bench_capsules,536
+appledore_nto_eco,bench_completion_cycles,2400
+appledore_nto_eco,bench_completion_wr_latency,6
+appledore_nto_eco,bench_completions,528
+appledore_nto_eco,bench_mixed_capsules,500
+appledore_nto_eco,bench_mixed_completions,415
+appledore_nto_eco,bench_mixed_cycles,3000
+appledore_nto_eco,bench_mixed_refusals,86
+appledore_nto_eco,bench_read_entry_latency,5
+appledore_nto_eco,bench_read_request_latency,3
+appledore_nto_eco,bench_refusal_latency,3
+appledore_nto_eco,capsule_interval,4.47761
+appledore_nto_eco,cell_area_um2,6289.94
+appledore_nto_eco,completion_interval,4.54545
+appledore_nto_eco,core_area_um2,43588.7
+appledore_nto_eco,die_area_um2,44520.4
+appledore_nto_eco,excepted_endpoints,656
+appledore_nto_eco,exceptions,8
+appledore_nto_eco,hold_slack_ns,0.005732
+appledore_nto_eco,max_delays_ns,18.125
+appledore_nto_eco,moved_share_pct,0
+appledore_nto_eco,period_ns,1.25
+appledore_nto_eco,power_mw,125.37
+appledore_nto_eco,setup_slack_ns,0.047312
+appledore_nto_eco,synth_cells,35387
+appledore_nto_eco,timed_endpoints,51461
+appledore_nto_eco,wire_length_um,541691
