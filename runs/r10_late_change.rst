@@ -98,6 +98,57 @@ register. The outline, all 1,630 pins and the 16 macros are unchanged
 (``scripts/compare_frozen.py``), and the views of the ECO layout pass their
 checks.
 
+Sign-off
+--------
+
+The whole sign-off of the ECO layout (signoff/appledore_nto_eco.toml, 43 min
+at -j 4) ends::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS appledore_nto_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen (R07)
+     - Late change
+   * - Setup slack, SS
+     - +100.0 ps
+     - +47.3 ps
+   * - Hold slack, FF
+     - +5.8 ps
+     - +5.7 ps
+   * - IR drop VDD, VSS
+     - 2.84%, 2.03%
+     - 2.84%, 2.03%
+   * - Coverage, lines and branches
+     - 99.6%, 99.2%
+     - 99.6%, 99.3%
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Capsule and completion interval (``workload``)
+     - 4.43, 4.54 cycles
+     - 4.48, 4.55 cycles
+   * - Read capsule to entry, CQE to work request
+     - 5, 6 cycles
+     - 5, 6 cycles
+   * - Refusal after the capsule's last beat
+     - 
+     - 3 cycles, as an RDMA READ request
+   * - Mixed run, capsules offered every 6 cycles
+     - 
+     - 500 capsules in 3,000 cycles, 86 refused, 415 CQEs
+
+Sign-off reads 47.3 ps of setup slack where the stage's own extraction read
+18.4 ps. This run recorded the late change's figures in runs/signoff.csv.
+
 Checks of the scripts
 ---------------------
 
