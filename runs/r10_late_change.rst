@@ -90,7 +90,7 @@ gated clock, spliced into chain 3 after ``u_admission.held_head[0]``.
      - 52.7%
    * - SLVT share
      - 1.3%
-     - 1.7%
+     - 2.0%
 
 The worst setup path at SS runs from ``u_config.u_registers.lba_shift[2]``
 through the new slot compare and the refusal into the free pool's prefetch

@@ -123,6 +123,22 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123
      - 0
      - 6,248 um2
+   * - R10, late change on the R07 layout
+     - ECO, GDS, sign-off, SIGNOFF PASS
+     - +47.3 ps
+     - 0
+     - +5.7 ps
+     - incremental
+     - 0
+     - 6,290 um2
+   * - R11, release 1.0, make signoff of both designs from a fresh clone
+     - both GDS, both sign-off runs, own scripts, views, SIGNOFF PASS twice
+     - +100.0 ps, +47.3 ps
+     - 0
+     - +5.8 ps, +5.7 ps
+     - 123, incremental
+     - 0
+     - 6,248 um2, 6,290 um2
 
-The last row is the frozen layout that the README reports. Its figures are in
-runs/signoff.csv.
+The last row is the release that the README reports, the frozen design first
+and the late change second. Its figures are in runs/signoff.csv.
