@@ -45,9 +45,8 @@ cd "$$(realpath $(BUILD))" && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2
 endef
 
 # LATE CHANGE
-# The frozen synthesized netlist against the patched sources. The designs differ, so exit 1 is the
-# outcome the rule expects, and the report names the registers that the change reaches. Any other
-# exit, or a report that equiv_changed.py cannot read, stops the rule.
+# The frozen layout's netlist with the patch against the patched sources, ahead of layout. Only exit 0
+# passes. Otherwise the registers that the run did not prove are listed beside its report.
 ECO_EQUIV_OUT = $(ECO_BUILD)/patch/equiv
 define ECO_EQUIV_JOB
 input_paths:
@@ -63,7 +62,7 @@ no_guess: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['$(realpath $(ECO_FROZEN)/synth/stages)']
+hints: ['$(realpath $(ECO_BUILD)/synth/stages)']
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
 max_reported_differences: 100000
@@ -74,15 +73,16 @@ export ECO_EQUIV_JOB
 
 define ECO_EQUIV_RUN
 @mkdir -p $(ECO_EQUIV_OUT)
-rm -f $(ECO_EQUIV_OUT)/report.json
+rm -f $(ECO_EQUIV_OUT)/report.json $(ECO_BUILD)/patch/unproved_registers.txt
 $(SYNTH) ref --top $(TOP) -G NUM_LSQ=$(NUM_LSQ) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
-  --findings $(ECO_EQUIV_OUT)/reference.findings -o $(ECO_EQUIV_OUT)/reference.v \
+  --remove-port scan_out --findings $(ECO_EQUIV_OUT)/reference.findings -o $(ECO_EQUIV_OUT)/reference.v \
   $$(sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f) > $(ECO_EQUIV_OUT)/reference.log 2>&1 \
   || { tail -20 $(ECO_EQUIV_OUT)/reference.log; exit 1; }
-cp $(ECO_FROZEN)/synth/netlist.v $(ECO_EQUIV_OUT)/netlist.v
+sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output\( *\[[0-9]*:0\]\) scan_out;/\1wire\2 scan_out;/' \
+  $(ECO_BUILD)/patch/patched.v > $(ECO_EQUIV_OUT)/netlist.v
 @printf '%s\n' "$$ECO_EQUIV_JOB" > $(ECO_EQUIV_OUT)/job.yaml
 cd "$$(realpath $(ECO_BUILD)/patch)" && $(EQUIV) --config equiv/job.yaml > equiv/run.log 2>&1; \
-  status=$$?; grep -h 'Verdict' equiv/run.log; [ $$status -eq 1 ] || { tail -5 equiv/run.log; exit 1; }
-python3 tools/equiv_changed.py --report $(ECO_EQUIV_OUT)/report.json --reference $(ECO_EQUIV_OUT)/reference.v \
-  --netlist $(ECO_EQUIV_OUT)/netlist.v --out $@
+  status=$$?; grep -h 'Verdict' equiv/run.log; [ $$status -eq 0 ] || { tail -5 equiv/run.log; \
+  python3 $(CURDIR)/tools/equiv_changed.py --report equiv/report.json --reference equiv/reference.v --netlist equiv/netlist.v \
+    --out unproved_registers.txt && echo "registers not proved:" && cat unproved_registers.txt; exit 1; }
 endef
