@@ -204,8 +204,8 @@ ci: bench pytest four-state ci-flow equiv early unit bench-assertions
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
 # final layout: scan shift through every chain, clock gating, the SLVT share, the floorplan and
-# four-state checks. Then the same for the late change on that layout, and the hand-off views of the
-# late change's layout, which is the one delivered.
+# four-state checks. Then the same for the late change on that layout, its picture, and the hand-off
+# views of the late change's layout, which is the one delivered.
 signoff: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
@@ -214,6 +214,7 @@ signoff: gds four-state
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	$(MAKE) eco-signoff
+	$(MAKE) late-change-picture
 	$(MAKE) views VIEWS_FROM=$(ECO_LAYOUT) VIEWS_GDS=$(ECO_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(ECO_BUILD)/views
 
 # LATE CHANGE
@@ -265,19 +266,17 @@ $(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha $(ECO_BUILD)/frozen-
 
 eco-synth: $(ECO_BUILD)/synth/netlist.v
 
-# Registers whose next state the change reaches, from an equivalence run of the frozen synthesized
-# netlist against the patched sources. Random values miss rare differences such as a counter carry,
-# so the patch search copies the whole logic of these registers.
-ECO_CHANGED := $(ECO_BUILD)/patch/changed_registers.txt
-$(ECO_CHANGED): $(ECO_SRC)/design.json $(ECO_FROZEN)/synth/netlist.v tools/equiv.mk tools/equiv_changed.py
-	$(ECO_EQUIV_RUN)
-
-# The difference between the frozen and the patched netlist, as database edits.
-$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py $(ECO_CHANGED)
+# The difference between the frozen layout's netlist and the patched netlist, as database edits, and
+# the frozen netlist with those edits, which must be proved equal to the patched sources before layout.
+$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py tools/equiv.mk \
+  tools/equiv_changed.py
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --frozen $(ECO_FROZEN)/synth/netlist.v --changed $< --layout $(ECO_FROZEN)/final/final.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) --exact $(ECO_CHANGED) \
-	  --tcl $@ --report $(@D)/patch.rpt
+	rm -f $@
+	python3 scripts/eco_patch.py --frozen $(ECO_FROZEN)/final/final.v --changed $< --layout $(ECO_FROZEN)/final/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) --netlist $(@D)/patched.v \
+	  --tcl $(@D)/unproved_edits.tcl --report $(@D)/patch.rpt
+	$(ECO_EQUIV_RUN)
+	mv $(@D)/unproved_edits.tcl $@
 
 eco-patch: $(ECO_BUILD)/patch/edits.tcl
 
@@ -311,6 +310,16 @@ $(ECO_BUILD)/compare.pass: $(ECO_LAYOUT)/final.odb scripts/compare_frozen.py
 	@touch $@
 
 eco-compare: $(ECO_BUILD)/compare.pass
+
+# The frozen floorplan picture with the cells that the change adds and the sites of those it removes,
+# counted as in the comparison above. The rule must follow the ECO variables, since make expands a
+# prerequisite list as it reads the rule.
+.PHONY: late-change-picture
+doc/late_change.png: $(ECO_FROZEN)/final/final.def $(ECO_LAYOUT)/final.def flow/late_change_image.py flow/floorplan_image.py
+	klayout -zz -rd frozen=$(ECO_FROZEN)/final/final.def -rd changed=$(ECO_LAYOUT)/final.def -rd out=$@ -rd width=1100 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -r flow/late_change_image.py
+
+late-change-picture: doc/late_change.png
 
 eco-signoff: eco-gds eco-compare
 	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j 4

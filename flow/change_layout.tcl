@@ -10,7 +10,7 @@ if {[info exists env(PNR_CHANGE_HOOK)] && $env(PNR_CHANGE_HOOK) ne ""} {
   source $env(PNR_CHANGE_HOOK)
 }
 
-# EDIT HELPERS
+# EDIT PROCEDURES
 proc output_nets {inst} {
   set nets {}
   foreach term [$inst getITerms] {
@@ -143,11 +143,6 @@ proc splice_scan {flop neighbour} {
   lappend ::stitched [$flop getName]
 }
 
-proc unstitched {flop} {
-  puts "change: [$flop getName] is left off the scan chains"
-  lappend ::unstitched [$flop getName]
-}
-
 # FROZEN STATE
 # Every cell of the frozen layout is locked, so that only the new cells move.
 remove_fillers
@@ -167,7 +162,6 @@ foreach inst [$block getInsts] {
 set touched {}
 set added {}
 set stitched {}
-set unstitched {}
 global_route -start_incremental
 source $env(CHANGE_EDITS)
 
@@ -354,7 +348,6 @@ report_cells change
 set summary [open $out/change.edits w]
 puts $summary "cells added [llength $added], swept $swept, nets routed again $rerouted"
 puts $summary "scan flops spliced: [join $stitched {, }]"
-puts $summary "scan flops left off the chains: [join $unstitched {, }]"
 close $summary
 
 # The views of the hand-off read the database under the final stage's names.
