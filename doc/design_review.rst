@@ -170,12 +170,11 @@ changed design, whose bench is part of the change's patch.
        joins the take decision in the west, a path that the frozen verdict
        did not have. The plan's claim of slack was unsupported.
      - serious
-     - Measured on the frozen routed layout: the worst path from that
-       register bank into the take logic (``cap_rsp_valid``) has 382 ps of
-       setup slack at SS with extracted wires, and ``ENABLE`` leaves the same
-       bank. The verdict stays in its cycle. Had the ECO's sign-off missed,
-       the verdict would have been registered, for a read latency of 6.
-     - ECO sign-off, setup at SS
+     - The verdict stays in its cycle. The ECO's sign-off met setup at SS
+       on extracted wires with +47.3 ps on its worst path (R10), and the
+       read latency stayed 5 cycles (R10). Had it missed, the verdict would
+       have been registered, for a read latency of 6.
+     - ECO sign-off, setup at SS (R10)
    * - L2
      - Matching the patched netlist against the routed one leaves every
        buffered or resized cone unmatched, which could move more than 3% of

@@ -184,8 +184,8 @@ exception: over the process and voltage monitor's keep-out (20 x 35 um) M1 to
 M4 are open, so that the top can place the monitor there and wire it. The
 opening is the keep-out's routing blockage as the database holds it. The halo of
 3 um around it is inside the block's own obstruction. M8 is obstructed
-because, besides its straps, it holds about 23,000 landing pads of the via
-stacks under the M9 straps.
+because, besides its straps, it holds the landing pads of the via stacks
+under the M9 straps.
 
 The abstract writer alone gives the supplies only their M9 straps and closes
 every layer over the whole die, the keep-out included, so the script replaces
@@ -208,9 +208,9 @@ Note these properties of the models when they are used at the top:
 - Exceptions given with ``-to`` or ``-through`` are left out of the model.
   The only ones in the constraints are the ``clk`` to ``ring_clk`` crossings,
   which lie inside the block.
-- 122 outputs have no arc, because a tie cell drives them. They are bits of
-  ``nq_sqe_data``, ``nq_prp_rsp_data`` and ``tp_wr_data`` that are constant
-  in this design.
+- 122 outputs have no arc, because a tie cell drives them (R05). They are
+  bits of ``nq_sqe_data``, ``nq_prp_rsp_data`` and ``tp_wr_data`` that are
+  constant in this design.
 - The kit's extraction rules have one model, so the three SPEF files contain
   the same wires and only the cell libraries differ between corners.
 
@@ -265,9 +265,8 @@ views`` fails if a check fails or cannot run. The reports are in
        edge against the pin-order file, and each edge's span
      - exact
 
-Each check was run once on a bad input and failed: the FF model against the
-SS paths (32 of 32 arcs off), the abstract writer's own output (13 faults) and
-an abstract with one pin moved by 96 nm, a SPEF with 20 nets removed, the
-functional constraints without their reference pins (6,132 of 6,210 timed
-pins differ), a pin-order file with two neighbouring pins swapped, and a
-missing input file.
+Each check was run once on a bad input and failed (R09): the FF model
+against the SS paths, the abstract writer's own output and an abstract with
+one pin moved by 96 nm, a SPEF with 20 nets removed, the functional
+constraints without their reference pins, a pin-order file with two
+neighbouring pins swapped, and a missing input file.

@@ -244,18 +244,17 @@ Outline
 
 The core holds the standard cells with their taps and the 16 macros at 53%
 utilization, in a 1.6:1 rectangle with the long side from west to east. A
-first outline was derived at RTL freeze from the synthesized netlist with 128
-local queues (22,043 um2 with scan flops, taps and macros, core 258.012 x
-161.190 um). Placement buffers, the clock trees and hold repair then took the
-routed design to 55.5%, so we derived the outline again from the routed area
-of that layout (commit 04fa06a, the first sign-off run).
+first outline (core 258.012 x 161.190 um) was derived at RTL freeze from the
+synthesized netlist with 128 local queues. Placement buffers, the clock trees
+and hold repair then took the routed design of run R06 (commit 04fa06a) to
+55.5%, so we derived the outline again from the routed area of that layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - Routed standard cells, with taps, clock trees and repair buffers
+   * - Routed standard cells of R06, with taps, clock trees and repair buffers
      - 6,634 um2
    * - Macros: three 64x256 (33.25 x 46.8 um), five 256x128 (16.72 x 84 um),
        six 256x64 (16.72 x 42 um), two 128x64 (8.36 x 33.6 um)
@@ -269,8 +268,8 @@ sites of 0.054 um (264.222 um). The core is 43,589 um2 at a ratio of 1.602.
 The die adds a margin of 1.08 um on each side, so it is 266.382 x 167.130 um,
 or 44,520 um2. This outline is fixed in the flow's settings and is the one
 that the late change keeps. The layout built on it has 52.6% routed
-utilization (6,470 um2 of cells, run r07), since less repair was needed in the
-larger core.
+utilization (R07), with 6,470 um2 of cells in the floorplan check (R08), since
+less repair was needed in the larger core.
 
 The macros set a lower bound on the width. The context columns start east of
 the keep-out's halo at 0.4W + 13 um, and need four macro widths, two 8 um pin
@@ -345,10 +344,11 @@ between M6 and M7 and between M8 and M9 are widened to the deck's spacing.
 The DPU grid lands on the block where its straps on the layer above M9 cross
 the block's M9 straps. We take those DPU straps to alternate VDD and VSS every
 12 um, so each supply lands every 24 um up the block, on every M9 wire of its
-own net. Sign-off feeds the static drop analysis at exactly these points, with
-5 mW for each macro. The block's own drop is 2.2% on VDD and 2.5% on VSS
-against 3%. The DPU grid's own drop to the landing points adds to it, so the
-chip's budget must allow for both levels.
+own net. Sign-off feeds the static drop analysis at exactly these points, and
+charges each macro with the specification's 5 mW plus its Liberty power. At the
+final outline the block's own drop is 2.84% on VDD and 2.03% on VSS against 3%
+(R08, and again in the release run R11). The DPU grid's own drop to the
+landing points adds to it, so the chip's budget must allow for both levels.
 
 RTL freeze
 ----------
@@ -376,14 +376,14 @@ register, so one scan flop is added. The slot limit is a compare of NLB
 against the slot's block count, a 16-way choice of constants on
 ``LBA_SHIFT``, beside the frozen SGL compare, and a compare of the SGL length
 against 131,072 for the other opcodes. Both terms join the refusal OR and the
-status choice. The change is some 240 cells of the synthesized netlist,
+status choice. The change is some 240 cells of the synthesized netlist (R10),
 placed with the rest of admission between the capsule buffer and the
 work-request FIFO. The ECO adds more, because it copies whole cones.
 
 The new path starts at the queue-pair response register and ends at the
-take decision. On the frozen layout the worst path from that register bank
-into the take logic has 382 ps of setup slack at SS, so the verdict stays in
-its cycle, and the read latency stays 5 cycles.
+take decision. Every path of the changed layout, this one included, has at
+least +47.3 ps of setup slack at SS in its sign-off (R10), so the verdict
+stays in its cycle, and the read latency stays 5 cycles (R10).
 
 ECO procedure
 ~~~~~~~~~~~~~

@@ -101,7 +101,8 @@ Figures
    * - Mutants, all and control
      - 29 of 30, 20 of 20
    * - Power at the workload
-     - 127.1 mW, of which 120.9 mW is the SRAMs' stated 5 mW each (estimate)
+     - 127.1 mW, of which 120.9 mW is charged to the SRAMs as the
+       specification's 5 mW each plus their Liberty power (estimate)
 
 The surviving mutant holds the capsule-to-capsule compare of the queue-pair
 pipeline at 1. Two capsules never reach the pipeline in consecutive cycles,
