@@ -376,9 +376,19 @@ register, so one scan flop is added. The slot limit is a compare of NLB
 against the slot's block count, a 16-way choice of constants on
 ``LBA_SHIFT``, beside the frozen SGL compare, and a compare of the SGL length
 against 131,072 for the other opcodes. Both terms join the refusal OR and the
-status choice. The change is some 240 cells of the synthesized netlist (R10),
-placed with the rest of admission between the capsule buffer and the
-work-request FIFO. The ECO adds more, because it copies whole cones.
+status choice. We planned the change at some 240 cells of the synthesized
+netlist (R10), placed with the rest of admission between the capsule buffer
+and the work-request FIFO.
+
+Measured by proof, the difference is wider (R12). Of the patched netlist's
+gates, 2,834 have no frozen net proved equal to them, and 2,127 frozen gates
+have no net of the patched netlist proved equal to them. Both counts take in
+every gate behind the new refusal and the new pop strobe of the free pool,
+whose function changes although its structure does not, and gates that
+synthesis mapped anew around them. The change enters the logic at a few
+points, so the patch is far smaller than either count: 144 cells added and 85
+removed (R12). We keep the goals at three times and once the planned 240
+cells (720 added, 240 removed), which the patch meets.
 
 The new path starts at the queue-pair response register and ends at the
 take decision. Every path of the changed layout, this one included, has at
@@ -394,13 +404,22 @@ ECO procedure
 - The ECO flow first synthesizes the frozen RTL again and must get the frozen
   netlist byte for byte. It then synthesizes the patched RTL with the same
   settings, guided by the frozen run's choices.
-- A register's logic has changed when an equivalence run of the frozen
-  netlist against the patched RTL does not prove it, or when it reads the new
-  register. Random values on both netlists add the other sinks whose values
-  differ. The whole logic of each changed sink is copied from the patched
-  netlist, back to register outputs, ports and macro pins, and frozen cells
-  left without loads are removed. Reusing frozen gates inside a cone proved
-  unsafe, because layout repair had cloned and rebuilt some of them (run R10).
+- The patch is built on the frozen layout's own netlist, since layout repair
+  cloned, buffered and rebuilt gates of the synthesized one (R10). Both
+  netlists go into one SAT solver, with ports and the outputs of registers
+  and macros of one name shared. Random patterns propose pairs of equal nets,
+  and only the solver's proof accepts one.
+- A sink (a register, clock gate or macro input, or an output port) has
+  changed when its net is not proved equal in both netlists. Each changed
+  sink is mended where the change enters its logic: the inputs of frozen
+  gates move to nets of the patched netlist, found by walking back from the
+  sink through gates of one function and by nets whose values differ from a
+  frozen net's in few patterns. An edit is kept only when the solver proves
+  every other sink behind it unchanged. Only the logic of the nets that the
+  edits need and that no frozen net carries is copied, and frozen cells left
+  without loads are removed.
+- The frozen netlist with the edits must be proved equal to the patched RTL
+  before the layout starts.
 - Frozen cells are locked. New cells are placed next to their connections,
   their nets and the reconnected ones are routed again incrementally, then
   the flow repairs, fills and streams the GDS.
@@ -409,5 +428,6 @@ ECO procedure
   do not count. A project script compares the two layouts and reports the
   moved, added, removed and resized instances.
 - The ECO has its own sign-off configuration, with the same locked limits, a
-  frozen table and the moved share as a goal. Equivalence of the ECO netlist
-  with the patched RTL is proved by sign-off.
+  frozen table, and goals on the moved share and on the added, removed and
+  resized cells. Equivalence of the ECO netlist with the patched RTL is
+  proved by sign-off.

@@ -33,18 +33,18 @@ appledore_nto_eco,bench_read_entry_latency,5
 appledore_nto_eco,bench_read_request_latency,3
 appledore_nto_eco,bench_refusal_latency,3
 appledore_nto_eco,capsule_interval,4.47761
-appledore_nto_eco,cell_area_um2,6289.94
+appledore_nto_eco,cell_area_um2,6254.31
 appledore_nto_eco,completion_interval,4.54545
 appledore_nto_eco,core_area_um2,43588.7
 appledore_nto_eco,die_area_um2,44520.4
 appledore_nto_eco,excepted_endpoints,656
 appledore_nto_eco,exceptions,8
-appledore_nto_eco,hold_slack_ns,0.005732
+appledore_nto_eco,hold_slack_ns,0.005844
 appledore_nto_eco,max_delays_ns,18.125
 appledore_nto_eco,moved_share_pct,0
 appledore_nto_eco,period_ns,1.25
-appledore_nto_eco,power_mw,125.37
-appledore_nto_eco,setup_slack_ns,0.047312
+appledore_nto_eco,power_mw,125.358
+appledore_nto_eco,setup_slack_ns,0.062186
 appledore_nto_eco,synth_cells,35387
 appledore_nto_eco,timed_endpoints,51461
-appledore_nto_eco,wire_length_um,541691
+appledore_nto_eco,wire_length_um,527258
