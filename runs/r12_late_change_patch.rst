@@ -188,6 +188,12 @@ them, since the patch moves them (wire length by 2.7%)::
     ERROR lvs          0 of 1 items passed
     N/A   record       28 figures were written to runs/signoff.csv, not compared
 
+A second call streamed the GDS (``make eco-gds``) and ran the two missing
+groups on it (22 min)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+
 The drop on VDD is 19.9 mV (2.84%) at the even free-pool macro, and on VSS
 14.2 mV (2.03%) at the odd one, as in R10. The own scripts passed on the
 same layout: clock gating 6,648 of 8,920 flops (74.5%), SLVT 1.3% of 47,391

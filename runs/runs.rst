@@ -140,12 +140,12 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 0
      - 6,248 um2, 6,290 um2
    * - R12, late change patched at its logic difference, on the R07 layout
-     - ECO, sign-off with record (GDS checks in a second call)
+     - ECO, GDS, sign-off with record (GDS checks in a second call)
      - +62.2 ps
      - 0
      - +5.8 ps
      - incremental
-     - 0 (router)
+     - 0
      - 6,254 um2
 
 The last release row is the release that the README reports, the frozen design
