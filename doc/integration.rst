@@ -119,8 +119,8 @@ grid with fewer landing points must be analysed again with the block.
 The block is held to a static drop of 3% per rail at its own level, with 5 mW
 for each SRAM macro. The DPU's own grid drop adds to it, so the chip budget
 must leave room for both. The worst drop of the block is at the free pool's
-macros in the north-west (see the README for the figures of the delivered
-layout).
+macros in the north-west (R08, R13). The README gives the figures of the
+delivered layout.
 
 Late change
 -----------
@@ -141,7 +141,10 @@ holds ``final.odb`` and ``final.def`` (by default the flow's final stage),
 ``views`` in the build folder). The ECO's database is handed off with the same
 rules by pointing these at its own folder and GDS::
 
-   make views VIEWS_FROM=<eco build>/final VIEWS_GDS=<eco build>/gds/appledore_nto.gds
+   make views VIEWS_FROM=<eco build>/layout VIEWS_GDS=<eco build>/gds/appledore_nto.gds
+
+The views of release 1.1 come from the late change's layout of that release,
+which ``make signoff`` builds and checks in ``build/eco/views`` (run R13).
 
 .. list-table::
    :header-rows: 1

@@ -147,6 +147,14 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - incremental
      - 0
      - 6,254 um2
+   * - R13, release 1.1, make signoff of both designs from a fresh clone
+     - both GDS, both sign-off runs, own scripts, views, SIGNOFF PASS twice
+     - +100.0 ps, +62.2 ps
+     - 0
+     - +5.8 ps, +5.8 ps
+     - 123, incremental
+     - 0
+     - 6,248 um2, 6,254 um2
 
 The last release row is the release that the README reports, the frozen design
 first and the late change second. Its figures are in runs/signoff.csv.
