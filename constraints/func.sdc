@@ -1,5 +1,9 @@
 # CLOCKS
+# A faster grade of the block sets grade_core_period before it reads this file.
 set core_period 1250
+if {[info exists grade_core_period]} {
+  set core_period $grade_core_period
+}
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# A faster grade of the block changes some settings in a file of its own.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # Options that only the tool in use takes come from its own hook.
 set clock_tree_limits {}
 if {[info exists ::env(PNR_STAGE_HOOK)] && $::env(PNR_STAGE_HOOK) ne ""} {

@@ -40,13 +40,21 @@ add_pdn_connect -grid core -layers [list M2 $high_strap] -cut_pitch $stack_cut_p
 # The SRAM supply pins run east to west on M4. Via stacks take them up where the M9 straps cross, and M8
 # straps over each macro tie those straps together. Stacks that would meet an M8 strap of the other
 # supply are left out, which the failed via report lists.
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo [list $macro_row_halo]
-add_pdn_stripe -grid sram -layer $low_strap -width [dict get $strap_width $low_strap] \
-  -pitch [dict get $strap_pitch $low_strap] -offset [dict get $strap_offset $low_strap]
-add_pdn_connect -grid sram -layers [list M4 $high_strap] -cut_pitch $stack_cut_pitch \
-  -max_columns [dict get $stack_columns sram]
-# The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
-add_pdn_connect -grid sram -layers $power_layers -cut_pitch 0.114
+proc macro_grid {name columns placement} {
+  lassign $::power_layers low_strap high_strap
+  define_pdn_grid -name $name -voltage_domains CORE -macro {*}$placement -halo [list $::macro_row_halo]
+  add_pdn_stripe -grid $name -layer $low_strap -width [dict get $::strap_width $low_strap] \
+    -pitch [dict get $::strap_pitch $low_strap] -offset [dict get $::strap_offset $low_strap]
+  add_pdn_connect -grid $name -layers [list M4 $high_strap] -cut_pitch $::stack_cut_pitch -max_columns $columns
+  # The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
+  add_pdn_connect -grid $name -layers $::power_layers -cut_pitch 0.114
+}
+
+# Macros where the drop map asks for it take stacks as wide as the M9 strap.
+if {[llength $wide_stack_macros]} {
+  macro_grid sram_wide [dict get $stack_columns wide] [list -instances $wide_stack_macros]
+}
+macro_grid sram [dict get $stack_columns sram] -default
 
 pdngen -failed_via_report $env(STAGE_OUT)/failed_vias.rpt
 

@@ -1,0 +1,3 @@
+# The 900 MHz grade keeps every budget of the functional mode in nanoseconds.
+set grade_core_period 1111
+source [file join [file dirname [info script]] func.sdc]
