@@ -2,6 +2,7 @@ TOP      := appledore_nto
 NUM_LSQ  ?= 128
 THREADS  ?= 8
 BUILD    ?= build/flow
+GRADE_SETTINGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -59,8 +60,8 @@ synth: $(SYNTH_OUT)/netlist.v
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF for other tools.
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK)
-LAYOUT_ENV   = STAGE_OUT=$(@D) DESIGN=$(TOP) SDC_FILE=$(SDC_FUNC) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK) $(GRADE_SETTINGS)
+LAYOUT_ENV   = STAGE_OUT=$(@D) DESIGN=$(TOP) SDC_FILE=$(SDC_FUNC) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK) GRADE_SETTINGS=$(GRADE_SETTINGS)
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE | $(2)
 	$$(call stamp,$(2) $(FLOW_COMMON) flow/$(1).tcl $(3),$(TOP) $(4))
@@ -121,6 +122,21 @@ $(BUILD)/report/summary.rpt: $(BUILD)/report/inputs.sha
 
 report: $(BUILD)/report/summary.rpt
 
+# DROP ESTIMATE
+# The static drop of a stage's database (IR_STAGE) at the timer's power, fed at the DPU's landing
+# points, ahead of sign-off's analysis on the routed layout.
+IR_STAGE ?= place
+IR_OUT    = $(BUILD)/ir_estimate
+.PHONY: ir-estimate
+ir-estimate:
+	@test -f $(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb || { echo "no $(IR_STAGE) database in $(BUILD)"; exit 1; }
+	@mkdir -p $(IR_OUT)
+	python3 scripts/power_sources.py $(BUILD)/$(IR_STAGE)/$(IR_STAGE).def --vsrc $(IR_OUT)/sources
+	STAGE_IN=$(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb STAGE_OUT=$(IR_OUT) SDC_FILE=$(SDC_FUNC) IR_SOURCES=$(IR_OUT)/sources TYPICAL_LIBS="$(call lib_set,TT)" \
+	  PNR_STAGE_HOOK=$(PNR_STAGE_HOOK) GRADE_SETTINGS=$(GRADE_SETTINGS) $(PNR_RUN) flow/ir_estimate.tcl > $(IR_OUT)/ir.log 2>&1 \
+	  || { tail -20 $(IR_OUT)/ir.log; exit 1; }
+	@grep -E '^Net|Percentage drop|Worstcase voltage' $(IR_OUT)/ir.log
+
 # PICTURES
 # The placed layout for the floorplan checks, and the routed one that the README shows.
 $(BUILD)/place/layout.png: $(BUILD)/place/place.odb flow/image.tcl
@@ -177,7 +193,8 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 # The test command: the bench, its coverage and its mutants under sign-off, the model's tests, the four-state
-# reset check, the flow through global placement with its checks, equivalence and the early run.
+# reset check, the flow through global placement with its checks, equivalence and the early run, for the
+# frozen design and for the 900 MHz grade.
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
@@ -199,13 +216,14 @@ unit:
 bench-assertions:
 	scripts/run_bench.sh -j $(THREADS)
 
-ci: bench pytest four-state ci-flow equiv early unit bench-assertions
+ci: bench pytest four-state ci-flow equiv early unit bench-assertions grade-ci
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
 # final layout: scan shift through every chain, clock gating, the SLVT share, the floorplan and
 # four-state checks. Then the same for the late change on that layout, its picture, and the hand-off
-# views of the late change's layout, which is the one delivered.
+# views of the late change's layout, which is the one delivered. Last the 900 MHz grade from its own
+# synthesis to GDS, its sign-off, the same scripts, its picture and its views.
 signoff: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
@@ -216,6 +234,9 @@ signoff: gds four-state
 	$(MAKE) eco-signoff
 	$(MAKE) late-change-picture
 	$(MAKE) views VIEWS_FROM=$(ECO_LAYOUT) VIEWS_GDS=$(ECO_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(ECO_BUILD)/views
+	$(MAKE) grade-signoff
+	$(MAKE) grade-picture
+	$(MAKE) grade-views
 
 # LATE CHANGE
 # The change is applied as patches to a copy of the sources, synthesized with the frozen settings and
@@ -337,8 +358,10 @@ VIEWS_FROM    ?= $(BUILD)/final
 VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
 VIEWS_OUT     ?= $(BUILD)/views
 VIEWS_CORNERS := SS TT FF
-VIEWS_ENV      = VIEWS_FROM=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK)
-VIEWS_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK)
+VIEWS_FUNC    ?= func
+VIEWS_MODES    = $(VIEWS_FUNC) shift
+VIEWS_ENV      = VIEWS_FROM=$(VIEWS_FROM) VIEWS_OUT=$(VIEWS_OUT) PNR_STAGE_HOOK=$(PNR_STAGE_HOOK) GRADE_SETTINGS=$(GRADE_SETTINGS)
+VIEWS_SCRIPTS := flow/settings.tcl flow/common.tcl $(PNR_STAGE_HOOK) $(GRADE_SETTINGS)
 
 define view_check
 	@mkdir -p $(@D)
@@ -372,7 +395,7 @@ $(VIEWS_OUT)/check/sdc_%.txt: $(VIEWS_OUT)/sdc/%.sdc
 
 # Timing model and parasitics, one corner a session. The SRAMs have a typical view only, which every
 # corner reads.
-$(VIEWS_OUT)/lib/$(TOP)_%.lib: $(VIEWS_OUT)/sdc/func.sdc $(VIEWS_FROM)/final.odb flow/views_timing.tcl flow/settings.tcl
+$(VIEWS_OUT)/lib/$(TOP)_%.lib: $(VIEWS_OUT)/sdc/$(VIEWS_FUNC).sdc $(VIEWS_FROM)/final.odb flow/views_timing.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_OUT)/log
 	VIEWS_CORNER=$* VIEWS_LIBS="$(call lib_set,$*)" VIEWS_SDC=$< $(VIEWS_ENV) \
 	  $(PNR_RUN) flow/views_timing.tcl > $(VIEWS_OUT)/log/timing_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/log/timing_$*.log; exit 1; }
@@ -392,8 +415,86 @@ $(VIEWS_OUT)/check/spef.txt: $(VIEWS_SPEF) $(VIEWS_OUT)/netlist/$(TOP).v scripts
 	$(call view_check,spef --netlist $(VIEWS_OUT)/netlist/$(TOP).v --spef $(VIEWS_SPEF))
 
 VIEWS_FILES := $(VIEWS_OUT)/gds/$(TOP).gds $(VIEWS_OUT)/lef/$(TOP).lef $(VIEWS_OUT)/netlist/$(TOP).v \
-               $(VIEWS_OUT)/pins/pins.txt $(VIEWS_SPEF) $(foreach mode,func shift,$(VIEWS_OUT)/sdc/$(mode).sdc) \
+               $(VIEWS_OUT)/pins/pins.txt $(VIEWS_SPEF) $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(mode).sdc) \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lib/$(TOP)_$(corner).lib)
 views: $(VIEWS_FILES) $(VIEWS_OUT)/check/lef.txt $(VIEWS_OUT)/check/pins.txt $(VIEWS_OUT)/check/spef.txt \
-       $(foreach mode,func shift,$(VIEWS_OUT)/check/sdc_$(mode).txt) \
+       $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/check/sdc_$(mode).txt) \
        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/check/liberty_$(corner).txt)
+
+# 900 MHZ GRADE
+# The delivered function (the frozen sources with the late change) synthesized and laid out afresh for a
+# 1,111 ps core clock, in the frozen outline with the same pins in the same order. Its build folder
+# holds the same stages as the frozen design's, and its settings differ only where flow/grade_900.tcl
+# says so.
+GRADE_BUILD ?= build/g900
+GRADE_SDC   := constraints/func_900.sdc
+GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC) \
+               SDC_ALL="$(GRADE_SDC) $(SDC_ALL)" GRADE_SETTINGS=flow/grade_900.tcl \
+               RTL="$(addprefix $(ECO_SRC)/,$(shell cat $(ECO_SRC)/rtl/files.f))"
+
+.PHONY: grade-src grade-flow grade-ci grade-signoff grade-views
+
+$(GRADE_BUILD)/design.json: $(ECO_SRC)/design.json $(GRADE_SDC) scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@ --period-ns 1.111 --sdc $(GRADE_SDC)
+
+grade-src: $(GRADE_BUILD)/design.json
+
+# Any stage of the grade: make grade-flow GRADE_GOAL=place
+GRADE_GOAL ?= gds
+grade-flow: grade-src
+	$(GRADE_MAKE) $(GRADE_GOAL)
+
+# The grade's placed checks, its equivalence with the patched sources and its early sign-off run.
+grade-ci: grade-src
+	$(GRADE_MAKE) ci-flow equiv
+	signoff run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/place/place.def -D grade=$(GRADE_BUILD) \
+	  -D eco=$(ECO_BUILD) -D frozen=$(BUILD) --out build/signoff-early-900
+
+# The patched sources and bench as lists for the simulator, with paths from the project's root.
+$(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/tb.f: $(ECO_SRC)/design.json
+	@mkdir -p $(GRADE_BUILD)
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f > $(GRADE_BUILD)/rtl.f
+	sed -e 's|^+incdir+|+incdir+$(ECO_SRC)/|' -e '/^+/!s|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/files.f > $(GRADE_BUILD)/tb.f
+
+.PHONY: grade-four-state
+grade-four-state: $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/tb.f
+	SIM_PERIOD=1.111 scripts/four_state_check.sh $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/sim/four_state $(GRADE_BUILD)/tb.f
+
+# Outline, pins and macros against the 800 MHz frozen layout. Every cell is new in the grade, so the
+# moved share is not judged.
+$(GRADE_BUILD)/compare.pass: grade-flow scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py --frozen $(BUILD)/final/final.def --changed $(GRADE_BUILD)/final/final.def \
+	  --most-moved 100 --report $(GRADE_BUILD)/compare.rpt || { head -30 $(GRADE_BUILD)/compare.rpt; exit 1; }
+	@sed -n '/^die/,/^macros/p' $(GRADE_BUILD)/compare.rpt
+	@touch $@
+
+grade-signoff: grade-src grade-four-state
+	$(GRADE_MAKE) gds
+	$(MAKE) $(GRADE_BUILD)/compare.pass
+	signoff run signoff/$(TOP)_900.toml -D grade=$(GRADE_BUILD) -D eco=$(ECO_BUILD) -D frozen=$(BUILD) \
+	  --out $(GRADE_BUILD)/signoff -j 4
+	python3 scripts/scan_shift.py --netlist $(GRADE_BUILD)/final/final.v --out $(GRADE_BUILD)/scan_sim --jobs $(THREADS)
+	python3 scripts/clock_gating.py $(GRADE_BUILD)/final/final.v
+	python3 scripts/check_vt.py $(GRADE_BUILD)/final/final.def
+	python3 scripts/check_floorplan.py --routed --def $(GRADE_BUILD)/final/final.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The grade's views, and its abstract and pin table against the delivered 800 MHz layout, so that the
+# grade fits the same slot.
+grade-views: grade-src
+	$(GRADE_MAKE) views VIEWS_FROM=$(GRADE_BUILD)/final VIEWS_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
+	  VIEWS_OUT=$(GRADE_BUILD)/views VIEWS_FUNC=func_900
+	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def \
+	  > $(GRADE_BUILD)/views/check/slot_lef.txt || { cat $(GRADE_BUILD)/views/check/slot_lef.txt; exit 1; }
+	@tail -1 $(GRADE_BUILD)/views/check/slot_lef.txt
+	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(ECO_LAYOUT)/final.def \
+	  --order flow/pin_order.txt > $(GRADE_BUILD)/views/check/slot_pins.txt || { cat $(GRADE_BUILD)/views/check/slot_pins.txt; exit 1; }
+	@tail -1 $(GRADE_BUILD)/views/check/slot_pins.txt
+
+# The grade's routed picture, drawn as the frozen design's.
+.PHONY: grade-picture
+doc/layout_900.png: $(GRADE_BUILD)/final/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=600 IMAGE_LAYERS="M6 M7" \
+	  openroad -exit -no_splash flow/image.tcl > $(GRADE_BUILD)/final/image.log 2>&1
+
+grade-picture: doc/layout_900.png
