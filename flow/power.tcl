@@ -50,7 +50,7 @@ proc macro_grid {name columns placement} {
   add_pdn_connect -grid $name -layers $::power_layers -cut_pitch 0.114
 }
 
-# Macros where the drop map asks for it take stacks as wide as the M9 strap.
+# Macros where the drop map asks for it take wider stacks, as wide as the maximum M7 width allows.
 if {[llength $wide_stack_macros]} {
   macro_grid sram_wide [dict get $stack_columns wide] [list -instances $wide_stack_macros]
 }
