@@ -1,4 +1,5 @@
 # POWER GRID
-# At the grade's power the free pool's two macros drop about 3% on VDD, the most of any place, so their
-# via stacks take more cut columns than the other macros' (flow/settings.tcl, stack_columns).
-set wide_stack_macros {u_lid_pool.u_ram_even.u_macro u_lid_pool.u_ram_odd.u_macro}
+# The grade keeps the 800 MHz grid. Wider via stacks at the free pool's macros, where the drop is
+# worst, did not lower it (run R14): the drop sits in the macros' own M4 pins and in the M9 straps
+# between the landing rows, which the slot fixes. A macro listed here would take the wide stacks.
+set wide_stack_macros {}
