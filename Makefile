@@ -1,6 +1,8 @@
 TOP      := appledore_nto
 NUM_LSQ  ?= 128
 THREADS  ?= 8
+# Checks that a sign-off run makes side by side. Its figures do not depend on it.
+SIGNOFF_JOBS ?= 8
 BUILD    ?= build/flow
 GRADE_SETTINGS ?=
 
@@ -225,7 +227,7 @@ ci: bench pytest four-state ci-flow equiv early unit bench-assertions grade-ci
 # views of the late change's layout, which is the one delivered. Last the 900 MHz grade from its own
 # synthesis to GDS, its sign-off, the same scripts, its picture and its views.
 signoff: gds four-state
-	signoff run signoff/$(TOP).toml --out build/signoff-full -j 4
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j $(SIGNOFF_JOBS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) clock-gating
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
@@ -343,7 +345,7 @@ doc/late_change.png: $(ECO_FROZEN)/final/final.def $(ECO_LAYOUT)/final.def flow/
 late-change-picture: doc/late_change.png
 
 eco-signoff: eco-gds eco-compare
-	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j 4
+	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j $(SIGNOFF_JOBS)
 	python3 scripts/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --out $(ECO_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(ECO_LAYOUT)/final.v
 	python3 scripts/check_vt.py $(ECO_LAYOUT)/final.def
@@ -472,7 +474,7 @@ grade-signoff: grade-src grade-four-state
 	$(GRADE_MAKE) gds
 	$(MAKE) $(GRADE_BUILD)/compare.pass
 	signoff run signoff/$(TOP)_900.toml -D grade=$(GRADE_BUILD) -D eco=$(ECO_BUILD) -D frozen=$(BUILD) \
-	  --out $(GRADE_BUILD)/signoff -j 4
+	  --out $(GRADE_BUILD)/signoff -j $(SIGNOFF_JOBS)
 	python3 scripts/scan_shift.py --netlist $(GRADE_BUILD)/final/final.v --out $(GRADE_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(GRADE_BUILD)/final/final.v
 	python3 scripts/check_vt.py $(GRADE_BUILD)/final/final.def
