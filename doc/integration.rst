@@ -131,6 +131,60 @@ before the host sends capsules on it. ``CONTROL.LBA_SHIFT`` must be changed
 only while the port is idle.
 
 
+The 900 MHz grade
+-----------------
+
+Release 1.2 also delivers a 900 MHz grade of the same block, with the late
+change, for the same slot (its plan is in the plan document, "900 MHz
+grade"). ``make signoff`` builds its views into ``build/g900/views`` with the
+same rules and checks as the delivered layout's (below, run R16), and
+checks its abstract and pin table against the delivered 800 MHz layout as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against the 800 MHz views
+   * - Abstract LEF
+     - The same outline, the same signal pins on the same layers and
+       rectangles, the same supply straps and the same keep-out opening.
+       Checked against the 800 MHz layout's DEF: 1,628 signal pins, size
+       266.382 x 167.13 um, 0 faults (R16)
+   * - Pin order
+     - The same file, and every pin in the same place. Checked against the
+       800 MHz layout's DEF: 1,628 pins, 0 faults (R16)
+   * - Timing model
+     - Differs: a new netlist, timed at 1.111 ns
+   * - Parasitics, netlist, GDS
+     - Differ: the grade is synthesized, placed and routed afresh; the macro
+       places are the same
+   * - Constraints
+     - ``sdc/func_900.sdc`` has the core clock at 1.111 ns and the same port
+       delays in ns; ``sdc/shift.sdc`` is the same mode, written from the
+       grade's database
+
+To take the faster grade, the DPU
+
+- runs ``clk`` at 1.111 ns and swaps the block's Liberty, netlist, SPEF, GDS
+  and functional SDC for the grade's, and keeps the abstract, the pin order
+  and the slot;
+- keeps its own side of each port path as at 800 MHz, since the block's port
+  budgets (transport 500 ps, queue engine 625 ps, ring 5 ns) are unchanged in
+  ns and the block meets its shorter share of each;
+- keeps the register ring at 100 MHz. The crossing constraints keep their
+  bound of 1,250 ps, which stays below the two core cycles (2.22 ns) that the
+  handshake holds its data;
+- allows 130.9 mW at the workload in its power budget, against 125.4 mW
+  for the delivered 800 MHz layout, and the block's own drop of 2.997% on
+  VDD and 2.15% on VSS (R15), landed on the same M9 straps.
+
+The grade is not signed off: its bench fails one run whose check counts
+capsules while a queue-pair write goes over the ring, whose time is fixed in
+ns, and in the coverage build one run that counts capsules in a window
+(README, open items). Its function is the delivered one, proved equivalent
+to the patched RTL.
+
 Hand-off views
 --------------
 
@@ -143,8 +197,9 @@ rules by pointing these at its own folder and GDS::
 
    make views VIEWS_FROM=<eco build>/layout VIEWS_GDS=<eco build>/gds/appledore_nto.gds
 
-The views of release 1.1 come from the late change's layout of that release,
-which ``make signoff`` builds and checks in ``build/eco/views`` (run R13).
+The views of release 1.2 come from the late change's layout of that release,
+which ``make signoff`` builds and checks in ``build/eco/views`` (run R16). It
+is the layout of release 1.1 (R13), unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -431,3 +431,116 @@ ECO procedure
   frozen table, and goals on the moved share and on the added, removed and
   resized cells. Equivalence of the ECO netlist with the patched RTL is
   proved by sign-off.
+
+900 MHz grade
+-------------
+
+Release 1.2 adds a faster grade of the delivered block for the same slot: the
+frozen RTL with the late change, NUM_LSQ 128 and the patched bench, with the
+core clock at 1.111 ns (900 MHz). Its limits are the 800 MHz ones with that
+period; the port budgets stay in ns, so they are now 45% (transport) and 56%
+(queue engine) of the period. Its RTL is not changed. It is synthesized
+afresh at its own period and laid out in the frozen design's outline, with
+the same rows, pins, pin order, keep-out and macro places, so that it fits
+the slot unchanged. Its flow reads the frozen settings and adds only the
+grade's period (constraints/func_900.sdc) and a settings file of its own
+(flow/grade_900.tcl), which keeps the 800 MHz grid. The attempts are in run
+R14, its sign-off in R15, and the release run that rebuilt it in R16.
+
+Where the 139 ps came from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 139 ps shorter. Sign-off's setup slack at SS of each endpoint,
+by path class, on the frozen layout and on the grade, as
+``scripts/compare_slack.py`` reads them from the timing tables of the grade's
+sign-off (R15) and of the frozen layout's slack check, run beside it on the
+layout of R13 rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Endpoints
+     - Worst, 1.25 ns
+     - Worst, 1.111 ns
+     - Median change
+   * - input to register
+     - 9,900
+     - +100.0 ps
+     - +53.6 ps
+     - -106.6 ps
+   * - input to SRAM
+     - 138
+     - +143.5 ps
+     - +22.6 ps
+     - -105.5 ps
+   * - register to register
+     - 17,244
+     - +189.9 ps
+     - +91.9 ps
+     - -132.3 ps
+   * - register to SRAM
+     - 2,006
+     - +297.8 ps
+     - +183.7 ps
+     - -122.8 ps
+   * - SRAM to register
+     - 53
+     - +616.4 ps
+     - +249.7 ps
+     - -88.9 ps
+   * - register to output
+     - 962
+     - +195.9 ps
+     - +99.4 ps
+     - -100.4 ps
+
+Every class lost less than the 139 ps at the median, because synthesis and
+repair at the grade's period made its paths faster. A port path keeps its
+external delay in ns, so the block's share of its cycle shrinks by the whole
+139 ps; paths at the ports lost 100 to 107 ps at the median. Paths between
+registers lost 132 ps, paths into SRAMs 123 ps and paths out of SRAMs 89 ps.
+The worst paths of the grade run from the queue engine's ``nq_cqe_data``
+into the CQE FIFO's SRAM write data, through the hold buffers at the SRAM's
+pins: the worst, bit 36, has +22.6 ps where it had +158.4 ps at 1.25 ns.
+
+VT plan
+~~~~~~~
+
+Synthesis chooses each cell's flavour by its path's slack at the grade's
+period, and repair swaps a cell to a faster flavour only on a path that
+misses its target, so SLVT lands only where the period needs it. Synthesis
+used 1,321 SLVT and 5,576 LVT cells of 35,879 (276 and 4,792 of 35,162 at
+1.25 ns). After layout the grade has 1,451 SLVT cells of 49,691 (2.9%)
+against the limit of 28%, and 4,212 LVT (8.5%) (R15). The frozen layout has
+605 SLVT (1.3%) and 1,856 LVT of 47,312 cells (R13). Hold repair at FF did
+not grow: the grade has 4,041 hold buffers against the frozen layout's
+4,100, and its hold slack at FF is +6.0 ps (R15).
+
+Grid
+~~~~
+
+Sign-off charges each SRAM with its Liberty power plus the specification's
+5 mW. The 16 macros were charged 120.9 mW at 1.25 ns and 125.6 mW at
+1.111 ns, and the rest of the block 6.2 mW and 5.2 mW, so the block's total
+rose from 127.1 mW to 130.9 mW (R16, R15). With the 800 MHz grid the grade drops
+2.997% on VDD at the free pool's even macro and 2.15% on VSS at its odd
+macro (R15), where the frozen layout drops 2.84% and 2.03% (R13).
+
+Two grid changes were tried at the pool macros (R14). An estimate before
+routing (``make ir-estimate``, the router's static analysis with default
+activity on a placed database) ranked via stacks of 8 cut columns there
+first. In sign-off they lowered VSS's drop to 1.70% but VDD's only to 2.96%,
+and their M7 pads broke the deck's maximum M7 width; 6 columns kept the
+width but, with the placement that followed, dropped 3.10% on VDD. The
+current report shows why: each VDD pin of the macro is a 0.096 um M4 wire
+that takes its current from stacks 1.2 and 2.4 um from its centre, where
+sign-off charges it, and the M9 straps above carry the current of the macro
+and of the cells under them from landing rows 24 um apart. The grade
+therefore keeps the 800 MHz grid. A pool macro moved under a VDD strap, or
+landing rows closer than 24 um, are the changes left; neither was made.
+
+The estimate reads 1.8 to 2 times sign-off's figure on the routed 800 MHz
+layout (R14). It showed that denser M8 straps over the macros would break
+the grid, but it did not predict the change at the stacks: for 8 columns it
+predicted 2.70% on VDD where sign-off measured 2.96%.

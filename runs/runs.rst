@@ -155,6 +155,48 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123, incremental
      - 0
      - 6,248 um2, 6,254 um2
+   * - R14 A1, 900 MHz grade with the 800 MHz grid
+     - GDS, sign-off
+     - +22.6 ps
+     - 0
+     - +6.0 ps
+     - 127
+     - 0
+     - 6,431 um2
+   * - R14 A2, grade with 8-column stacks at the pool macros
+     - GDS, sign-off; DRC and the drop judged
+     - +40.9 ps
+     - 0
+     - +9.3 ps
+     - 148
+     - 12 (M7.W.2)
+     - 6,419 um2
+   * - R14 A3, grade with 6-column stacks at the pool macros
+     - GDS, sign-off; drop 3.10% on VDD
+     - +53.3 ps
+     - 0
+     - +6.4 ps
+     - 120
+     - 0
+     - 6,408 um2
+   * - R15, the grade (A1's grid) signed off with record
+     - GDS, sign-off, SIGNOFF OPEN
+     - +22.6 ps
+     - 0
+     - +6.0 ps
+     - 127
+     - 0
+     - 6,431 um2
+   * - R16, release 1.2, make signoff of all three designs from a fresh clone
+     - three GDS, three sign-off runs, own scripts, views; SIGNOFF PASS twice, SIGNOFF OPEN for the grade
+     - +100.0 ps, +62.2 ps, +22.6 ps
+     - 0
+     - +5.8 ps, +5.8 ps, +6.0 ps
+     - 123, incremental, 127
+     - 0
+     - 6,248 um2, 6,254 um2, 6,431 um2
 
 The last release row is the release that the README reports, the frozen design
-first and the late change second. Its figures are in runs/signoff.csv.
+first, the late change second and the 900 MHz grade third. Its figures are in
+runs/signoff.csv. The grade's setup slack is at 1.111 ns, all others at
+1.25 ns.

@@ -8,70 +8,100 @@ with an RDMA WRITE and a response SEND when the entry completes. It is one flat
 ASAP7 block at 800 MHz with 16 SRAM macros and 128 local submission queues. The
 delivered layout carries one late change, made as an ECO on the signed-off
 layout: a capsule whose transfer would overrun its slot, or whose queue pair is
-disabled, is refused at once.
+disabled, is refused at once. A 900 MHz grade of the same delivered block
+fits the same slot: the same outline, pins and pin order, with the core clock
+at 1.111 ns.
 
 ![Floorplan: macros by unit, the monitor keep-out and the placed cells](doc/floorplan.png)
 
 The floorplan picture and the routed picture (doc/layout.png, M6 and M7) are
 drawn from the frozen layout of run R07 (commit 5273c2c). The late change adds
 its cells east of the capsule buffer and beside the free pool
-(doc/late_change.png, drawn from the layout of run R13).
+(doc/late_change.png, drawn from the layout of run R13). The 900 MHz grade's
+routed picture (doc/layout_900.png, M6 and M7) is drawn from its layout of
+run R16.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `50998ea` (tag `v1.1`). Against release 1.0 it changes
-only the late change's netlist patch. The patch is now built on the frozen
-layout's own netlist, pairs nets only by proof, and mends the changed logic
-where the change enters it, so it adds 164 instances and removes 85, where
-1.0 added 1,754 and removed 1,310 (runs/r12_late_change_patch.rst). The frozen
-design, the RTL and bench patches, the constraints and the outline are those
-of release 1.0 (tag `v1.0`).
+Release 1.2 is commit `1de7ae7`. It adds a 900 MHz grade of the delivered
+block, `appledore_nto_900`, as a third sign-off level beside the 800 MHz
+frozen design and its late change, which stay as they were in release 1.1
+(every recorded figure equals R13's; runs/r16_release.rst says how their
+DEFs were compared). The grade is the
+delivered function (the frozen RTL with the late change, NUM_LSQ 128, the
+patched bench), synthesized afresh with the core clock at 1.111 ns and laid
+out in the same slot: the same die, core, pins, pin order, keep-out and macro
+places, and the 800 MHz power grid (doc/plan.rst, "900 MHz grade";
+runs/r14_grade_attempts.rst).
 
 One `make signoff` in a fresh clone of that commit, with an empty build
-folder and an empty HOME, rebuilt the frozen design and the late change from
-the committed files to GDS, signed off both, ran every script of the project
-on both, drew doc/late_change.png and built the hand-off views in 111
-minutes (run R13, runs/r13_release.rst). It ended with
+folder and an empty HOME, rebuilt all three layouts from the committed files
+to GDS, signed off each, ran every script of the project on each, drew the
+pictures and built the hand-off views of the delivered layout and of the
+grade in 147 min 54 s (run R16, runs/r16_release.rst). It ended with
 
     SIGNOFF PASS appledore_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS appledore_nto_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN appledore_nto_900 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
 
-The `lock` check compared that clone's limits with the locked copy beside
+The grade is not signed off. Every check of its layout passed, including
+timing at 1.111 ns, DRC, LVS, the drop, the frozen slot and equivalence,
+but four groups stay open on the grade's pending list. The bench run
+`qp_state,late_disable` counts capsules while a queue-pair write goes over
+the 100 MHz register ring, whose time is fixed in ns; it fails at 1.111 ns
+in the bench and on both gate-level netlists, and with it failing the
+mutant run has no verdict. In the coverage build the run
+`latency,late_mixed` takes one capsule fewer than its window wants (open
+items below). The release may change neither RTL nor bench.
+
+The `lock` check compared the clone's limits with the locked copy beside
 its folder. In a checkout that stands alone, `lock` has nothing to compare
-and is not applicable, so the same run ends with 28 and 29 checks passed.
-Later commits change only documents, run records and the picture that the
-run drew. `make ci` on the same
-commit, from a fresh clone with an empty HOME, passed in 8 min 0 s.
+and is not applicable, so the same run ends with one check fewer passed at
+each level. Later commits change only documents and run records. `make ci`
+on the same commit, from a fresh clone with an empty HOME, passed in 12 min
+4 s.
+
+Release 1.1 is commit `50998ea` (run R13), and release 1.0 commit `2b2723c`
+(run R11). Release 1.1 changed only the late change's netlist patch against
+1.0: 164 instances added and 85 removed, where 1.0 added 1,754 and removed
+1,310 (runs/r12_late_change_patch.rst).
 
 ## Targets and results
 
-Every figure below comes from run R13 on commit `50998ea`. The late change is
-built on the frozen layout of the same run.
+The 800 MHz figures come from run R16 on commit `1de7ae7`, and equal those of
+R13. The late change is built on the frozen layout of the same run. The
+grade's figures come from the same run, and equal those of R15.
 
-| Target | Specification | Frozen design | Late change (ECO) | Source |
-|---|---|---|---|---|
-| Core clock, setup | 1.25 ns at SS, 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | sign-off |
-| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | sign-off |
-| Clock skew, port skew | sign-off's bars | 36 ps, 20 ps | 36 ps, 20 ps | sign-off |
-| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | bench `workload` |
-| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | bench `workload` |
-| Read capsule to entry | at most 7 cycles | 5 | 5 | bench `latency` |
-| Completion to first work request | at most 7 cycles | 6 | 6 | bench `latency` |
-| Immediate refusal | a response instead of a submission | | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | bench `late_*` |
-| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | sign-off |
-| SLVT share | at most 28% of cells | 1.3% | 1.3% | `scripts/check_vt.py` |
-| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | `scripts/check_floorplan.py` |
-| Outline, pins, macros | unchanged by the ECO | | unchanged | `scripts/compare_frozen.py`, sign-off frozen |
-| Moved instances | at most 3% | | 0 of 54,943 (164 added, 85 removed, none resized) | `scripts/compare_frozen.py`, sign-off goals |
-| Layers | signals M1 to M7, power M8 and M9 | held | held | sign-off routing, floorplan check |
-| Keep-out | 20 x 35 um at 40% and 55%, 3 um halo, no M1 to M4 | held | held | floorplan check |
-| Static IR drop | 3% per rail, 5 mW per macro | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | sign-off |
-| DRC, LVS, router | no error | 0 deck markers beyond a stock block's, LVS clean, 0 router markers | the same | sign-off |
-| Equivalence | the netlist proved against its RTL | proved | proved against the patched RTL, before layout and at sign-off | sign-off equiv |
-| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | `scripts/scan_shift.py` |
-| Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | `scripts/clock_gating.py` |
-| Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
+| Target | Specification | Frozen design | Late change (ECO) | 900 MHz grade | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | 1.25 ns at SS (grade: 1.111 ns), 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | +22.6 ps | sign-off |
+| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | +6.0 ps (FF) | sign-off |
+| Clock skew, port skew | sign-off's bars | 36 ps, 20 ps | 36 ps, 20 ps | 40 ps, 26 ps | sign-off |
+| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | 4.62 (519 in 2,400) | bench `workload` |
+| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | 4.72 (509 in 2,400) | bench `workload` |
+| Read capsule to entry | at most 7 cycles | 5 | 5 | 5 | bench `latency` |
+| Completion to first work request | at most 7 cycles | 6 | 6 | 6 | bench `latency` |
+| Immediate refusal | a response instead of a submission | | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | 3 cycles, 102 of 499 refused | bench `late_*` |
+| Bench runs | all pass | all | all | all but `qp_state,late_disable`, and `latency,late_mixed` in the coverage build | sign-off bench, coverage |
+| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | 49,691 placed | sign-off |
+| SLVT share | at most 28% of cells | 1.3% | 1.3% | 2.9% | `scripts/check_vt.py` |
+| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | 53.0% routed, same outline | `scripts/check_floorplan.py` |
+| Outline, pins, macros | unchanged by the ECO and in the grade | | unchanged | unchanged, 1,630 pins in the same order, 16 macros in place | `scripts/compare_frozen.py`, sign-off frozen |
+| Moved instances | at most 3% (ECO) | | 0 of 54,943 (164 added, 85 removed, none resized) | not judged: every cell is new | `scripts/compare_frozen.py`, sign-off goals |
+| Layers | signals M1 to M7, power M8 and M9 | held | held | held | sign-off routing, floorplan check |
+| Keep-out | 20 x 35 um at 40% and 55%, 3 um halo, no M1 to M4 | held | held | held | floorplan check |
+| Static IR drop | 3% per rail, 5 mW per macro | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | 2.997% VDD, 2.15% VSS | sign-off |
+| Power at the workload | | 127.1 mW | 125.4 mW | 130.9 mW | sign-off |
+| DRC, LVS, router | no error | 0 deck markers beyond a stock block's, LVS clean, 0 router markers | the same | the same | sign-off |
+| Equivalence | the netlist proved against its RTL | proved | proved against the patched RTL, before layout and at sign-off | proved against the patched RTL | sign-off equiv |
+| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | 8,916 flops | `scripts/scan_shift.py` |
+| Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | 6,648 of 8,920 (74.5%) | `scripts/clock_gating.py` |
+| Four-state reset check | latency and core reset from unknown state | pass | not run at 1.25 ns; its sources pass at 1.111 ns (grade) | pass at 1.111 ns, patched sources | `scripts/four_state_check.sh` |
+| Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | not measured: a run of the coverage build fails | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | not judged: a run fails with no mutant on | sign-off |
+
+The grade's port budgets are the 800 MHz ones in ns (transport 0.5 ns, queue
+engine 0.625 ns, ring 5 ns), now 45% and 56% of its period.
 
 The late change of 1.1 against that of 1.0 (runs R11 and R13):
 
@@ -110,7 +140,11 @@ of the sign-off run.
 an abstract LEF, a Liberty timing model at SS, TT and FF (each in a session
 with one corner), the Verilog netlist, SPEF at each corner, a standalone SDC
 for each mode and the pin order, and checks each view against the layout
-(doc/integration.rst). `make signoff` builds them into build/eco/views.
+(doc/integration.rst). `make signoff` builds them into build/eco/views, and
+the 900 MHz grade's into build/g900/views, whose abstract and pin table are
+also checked against the delivered 800 MHz layout. doc/integration.rst says
+which views differ between the grades and what the DPU changes to take the
+faster one.
 
 ## Status
 
@@ -126,13 +160,35 @@ Closed:
 - The late change: its specification and review (L1 to L10), its RTL, bench and
   model patches in eco/, and the ECO flow on the frozen routed database, with
   the patch built at the logic difference and proved before layout (R12).
-- Sign-off of both designs by one `make signoff` from a fresh clone (R13), and
-  the hand-off views of release 1.1.
+- Sign-off of both 800 MHz designs by one `make signoff` from a fresh clone
+  (R13, and again in R16), and the hand-off views of the delivered layout.
+- The 900 MHz grade's layout in the same slot: synthesis at its period, the
+  VT plan, timing, hold at FF, the drop, DRC, LVS, equivalence, the frozen
+  slot, scan, clock gating and the four-state check all pass (R15, R16), and
+  its views are built and checked.
 
 Open, and weak points:
 
-- The IR drop on VDD is 2.84% against 3%, at the free pool's macros, with little
-  margin.
+- The 900 MHz grade is not signed off (SIGNOFF OPEN). The bench run
+  `qp_state,late_disable` wants a queue-pair write answered within a
+  96-capsule burst. The write is three register writes over the 100 MHz
+  ring, whose time is fixed in ns, and at 1.111 ns the burst ends first
+  (the run passes at 1.14 ns and fails from 1.12 ns down). The same run fails
+  on both gate-level netlists and leaves the mutant run without a verdict.
+  The queue-pair word itself took the write within 2 cycles, within the
+  interface's three. No change of RTL or bench was made, as the release
+  allows none.
+- In the grade's coverage build the run `latency,late_mixed` takes 498
+  capsules in its 3,000-cycle window where its check wants 499. Capsule
+  intake waited 9 cycles for a builder record while resumed writes held the
+  builder; the same RTL stalls the same way at 800 MHz for the same stimulus,
+  so the delivered design has this stall at the edge of the run's bar.
+- The grade drops 2.997% on VDD and 2.15% on VSS against 3% per rail, a margin of 0.003 points on
+  VDD at the free pool's even macro. Wider via stacks there did not lower
+  VDD's drop (R14); the drop sits in the macro's M4 pins and in the M9 straps
+  between the landing rows. Moving the pool macros under a VDD strap, or
+  closer landing rows from the DPU's grid, was not tried.
+- The 800 MHz layouts' drop on VDD is 2.84% against 3%, at the same macros.
 - The patch search is a heuristic whose every edit is proved. Nothing shows
   that its 144 cells are the least patch, and six of its edits copy a
   register's new logic whole.
@@ -151,8 +207,13 @@ python-sat for the late change's patch search), and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, its coverage and mutants under sign-off, the model's tests, the four-state reset check, the flow through global placement with its checks, equivalence, the early sign-off run, the unit benches and the bench's own assertions |
-| `make signoff` | both designs from a clean checkout to GDS, both sign-off runs, the project's own checks on both, and the hand-off views |
+| `make ci` | the test command: the bench, its coverage and mutants under sign-off, the model's tests, the four-state reset check, the flow through global placement with its checks, equivalence, the early sign-off run, the unit benches and the bench's own assertions, and the 900 MHz grade through placement with its checks, equivalence and early sign-off run |
+| `make signoff` | all three designs from a clean checkout to GDS, their sign-off runs, the project's own checks on each, the pictures, and the hand-off views of the delivered layout and of the 900 MHz grade |
+| `make grade-flow` | any stage of the 900 MHz grade (`GRADE_GOAL=`, default gds) into build/g900 |
+| `make grade-signoff` | the grade to GDS, its comparison with the frozen layout, its sign-off and the project's own checks |
+| `make grade-views` | the grade's hand-off views and their checks, also against the delivered layout |
+| `make grade-ci` | the grade's placed checks, equivalence and early sign-off run, as CI runs them |
+| `make ir-estimate` | the static drop estimated on a placed or routed database (`IR_STAGE=`) before sign-off |
 | `make gds` | every stage of the frozen design to the routed, filled GDS |
 | `make eco-signoff` | the late change on the frozen layout, its sign-off and own checks |
 | `make late-change-picture` | doc/late_change.png from the frozen and the late change's final DEF |
@@ -177,10 +238,10 @@ Build products go to build/, which may be a link to a cache folder.
 | eco/ | the late change as patches to the frozen sources, bench and model |
 | tb/ | the testbench, the unit benches, the macro models and two cell models for simulation |
 | model/ | the Python reference model and the Murphi models |
-| constraints/ | the constraints by mode |
+| constraints/ | the constraints by mode, and the grade's functional period |
 | flow/ | one layout script per stage, the late change's layout, the settings, the pin order and the view scripts |
 | tools/ | the tools' make include, the synthesis script, hooks and the tool notes |
-| signoff/ | the sign-off configurations of both designs and the locked limits |
+| signoff/ | the sign-off configurations of the three designs, the locked limits and the pending list |
 | doc/ | the plan, the interface, the integration notes and the review |
 | runs/ | the run records |
 | scripts/ | the project's own checks |
