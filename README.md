@@ -181,14 +181,18 @@ Open, and weak points:
 - In the grade's coverage build the run `latency,late_mixed` takes 498
   capsules in its 3,000-cycle window where its check wants 499. Capsule
   intake waited 9 cycles for a builder record while resumed writes held the
-  builder; the same RTL stalls the same way at 800 MHz for the same stimulus,
-  so the delivered design has this stall at the edge of the run's bar.
-- The grade drops 2.997% on VDD and 2.15% on VSS against 3% per rail, a margin of 0.003 points on
-  VDD at the free pool's even macro. Wider via stacks there did not lower
+  builder. The RTL does not depend on the period, so the same stimulus would
+  stall it the same way at 800 MHz (reasoned, not simulated): the delivered
+  design has this stall at the edge of the run's bar.
+- The grade drops 2.997% on VDD and 2.15% on VSS against 3% per rail, a
+  margin of 0.003 points on VDD at the free pool's even macro. Wider via stacks there did not lower
   VDD's drop (R14); the drop sits in the macro's M4 pins and in the M9 straps
   between the landing rows. Moving the pool macros under a VDD strap, or
   closer landing rows from the DPU's grid, was not tried.
 - The 800 MHz layouts' drop on VDD is 2.84% against 3%, at the same macros.
+- R16 could not compare the 800 MHz DEFs with R13's files byte for byte,
+  since those stayed on a machine that has been replaced; every recorded
+  figure of both designs equals R13's (runs/r16_release.rst).
 - The patch search is a heuristic whose every edit is proved. Nothing shows
   that its 144 cells are the least patch, and six of its edits copy a
   register's new logic whole.
