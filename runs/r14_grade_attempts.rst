@@ -299,9 +299,10 @@ bench, run in the simulator over the patched sources at several periods:
   build. The count moves between 496 and 500 with the period and the build,
   because the random mix follows the ring's timing. A probe showed capsule
   intake held for 9 cycles (57,079 to 57,087) while admission waited for a
-  builder record and resumed writes held the builder. The same RTL at 1.25
-  ns stalls the same way for the same stimulus, so this is a property of the
-  delivered design at the edge of the run's bar, listed as a weakness.
+  builder record and resumed writes held the builder. The RTL does not
+  depend on the period, so the same stimulus would stall it the same way at
+  1.25 ns (reasoned, not simulated): a property of the delivered design at
+  the edge of the run's bar, listed as a weakness.
 
 Both stay as pending items of the grade (signoff/pending), and the gate-level
 runs and the mutant run, which repeat the first, with them.
