@@ -603,8 +603,9 @@ response.
 
 The access itself takes place in the ``clk`` domain. The response reports an
 error in these cases: an unmapped or read-only address as above, a core reset
-that is asserted when the request arrives or ended less than three ``ring_clk``
-cycles before, and a core reset that occurs while the access is in progress.
+that the node sees when it would hand the request to the core (from two
+``ring_clk`` edges after ``rst_n`` falls to two edges after the core's own
+reset ends), and a core reset that occurs while the access is in progress.
 In the last case the access may be lost, and it is never performed twice. An
 access that the core finished just before a core reset is answered without
 error, although the reset then clears the register.
@@ -782,3 +783,97 @@ when it is made.
 
 Software changes ``CONTROL.LBA_SHIFT`` only while the port is idle, as it
 does ``SLOT_BASE``, so that the verdict and the transfer use one block size.
+
+Revision B
+----------
+
+Revision B is the delivered design (the frozen RTL with the late change)
+with two changes of timing, made for the 900 MHz grade. What is seen at the
+ports and registers is unchanged except for the times in this section, and
+every rule of this document holds for it. The 800 MHz layouts keep the
+delivered RTL.
+
+Register access time
+~~~~~~~~~~~~~~~~~~~~
+
+The node hands a request to the core in the cycle in which its data word
+arrives, and starts the response in the cycle in which the acknowledge has
+come through its synchronizer. In the delivered design each of these took one
+more ``ring_clk`` cycle. Cycle 0 below is the cycle in which the request's
+header is on ``ring_in``. The times hold when the core is out of reset and its
+fill has ended, the crossing is idle, and no frame for another node arrives
+while the response is due.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Revision B
+     - Delivered design
+   * - Request toggled to the core (the hand-off)
+     - end of cycle 1
+     - end of cycle 2
+   * - Core: request synchronizer, capture, access, acknowledge
+     - 7 to 8 ``clk`` cycles for a register. ``QP_COMMAND`` takes 2 more,
+       plus its wait at the queue-pair word (at most 3).
+     - same
+   * - Acknowledge through the two-stage synchronizer
+     - taken by the second stage at the second ``ring_clk`` edge after it
+       changes
+     - same
+   * - Response header on ``ring_out``
+     - the cycle after the second stage takes the acknowledge
+     - one cycle later
+   * - Last response word on ``ring_out``
+     - cycle 6, or cycle 7 where the core's part ends after the first
+       ``ring_clk`` edge that follows the hand-off
+     - cycle 8, or 9
+
+A frame for another node that arrives while the response is due is passed
+first, and the response starts in the first cycle without one, as before. A
+request that arrives while the node has an access in progress or sends its
+response is still dropped.
+
+The reset rules of this document hold, with these times made exact for both
+designs:
+
+- The core takes a request (the capture) 3 to 4 ``clk`` cycles after the
+  hand-off. An access that the core has taken completes there, once, also
+  when a ring reset follows. A ring reset that starts between the hand-off and
+  the capture can lose the access, which then gets no response, as any frame
+  in flight.
+- The node hands a request over only while it sees the core out of reset.
+  It sees a core reset two ``ring_clk`` edges after ``rst_n`` falls, and its
+  end two edges after the core's own reset ends. A request that it would hand
+  over while it sees the core in reset is answered with ``ERROR`` and never
+  performed.
+- A core reset that starts after the hand-off, or that started up to two
+  ``ring_clk`` edges before it, is seen by the node while it waits. The node
+  then answers ``ERROR`` at once, and the access may or may not have been
+  performed, as for a core reset during an access. Software reads the
+  register back, as the late change's rule for ``QP_COMMAND`` already asks.
+  In the delivered design this window lay one cycle later.
+
+Builder records
+~~~~~~~~~~~~~~~
+
+A write is submitted after its RDMA READ completes. Admission then reads its
+capsule word from the slot and sends it to the builder, which reads dwords 2
+and 3 and the transfer length of the command back from the context. In the
+delivered design the builder held two records and read the context only for
+the record at its head, so a resumed write kept its record for a read round
+trip of four cycles, and a run of READ completions could hold both records
+while capsules waited for one.
+
+In revision B the builder holds three records, and admission starts with three
+credits. A resumed write takes a credit only while two or more are free, so
+one record is always left to capsule intake. Each resumed write reads its
+context as soon as it holds a record, oldest first, and the responses return
+in the order of the reads. Records leave in the order in which they arrived,
+as before.
+
+The performance statement above holds for revision B also when the READ
+completions of writes arrive back to back: with one capsule and one CQE
+offered every 6 cycles and w x T at or below 336, capsule intake does not
+wait for a builder record. Resumed writes then wait in admission, and their
+READ completions on ``tp_wc``, instead.

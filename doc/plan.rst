@@ -544,3 +544,44 @@ The estimate reads 1.8 to 2 times sign-off's figure on the routed 800 MHz
 layout (R14). It showed that denser M8 straps over the macros would break
 the grid, but it did not predict the change at the stacks: for 8 columns it
 predicted 2.70% on VDD where sign-off measured 2.96%.
+
+Revision B
+----------
+
+Revision B changes the RTL of the 900 MHz grade at two places that the
+grade's bench found too slow (R17). The 800 MHz frozen design and its late
+change keep their RTL. The revision is a patch on the late change's sources
+(``eco/revision_b.patch``), and its tests are a bench patch of their own
+(``eco/revision_b_bench.patch``). The grade's sources are the frozen sources
+with the late change's two patches and these two.
+
+Register access
+~~~~~~~~~~~~~~~
+
+A queue-pair write is three register accesses over the ring, each answered
+before the next starts. In R17 each access took 10 ``ring_clk`` cycles from
+one request header to the next: 3 to hand the request to the core, about one
+in the core (7 to 10 ``clk`` cycles), 2 in the acknowledge synchronizer, 3 to
+send the response and 1 in the fabric. Two of these cycles were the node's
+own. It waited a cycle after the data word before it offered the access, and
+a cycle after the acknowledge before it started the response. Revision B
+offers the access in the data word's cycle, with the data straight from
+``ring_in``, and starts the response in the cycle in which the acknowledge
+arrives, when no passing word needs ``ring_out``. A write then takes 24
+``ring_clk`` cycles in place of 30. No synchronizer stage changes, and the
+request is still held stable from its toggle until the core captures it.
+
+Builder records
+~~~~~~~~~~~~~~~
+
+In R17 capsule intake waited up to 9 cycles for a builder record while a run
+of resumed writes held both records. A resumed write read its context only at
+the builder's head, so it kept its record for a read round trip of four
+cycles, and its credit for eight from the slot read to the credit's return.
+Revision B gives the builder three records and admission three credits, lets
+a resumed write take a credit only while two are free, and reads the context
+of every waiting record as soon as it arrives, oldest first. Responses come
+back in the order of the reads, so each goes to the oldest record with a read
+outstanding. A capsule then always finds a record, and resumed writes, at
+most one every four cycles from admission, still have two records, which
+hold them for about seven cycles each.
