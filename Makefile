@@ -245,7 +245,7 @@ signoff: gds four-state
 # laid onto the frozen routed database, whose sources stay as they are. ECO_FROZEN is the frozen build.
 ECO_BUILD   ?= build/eco
 ECO_FROZEN  ?= $(BUILD)
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= eco/late_change.patch eco/late_change_bench.patch
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_COPIED  := rtl tb model tests design.json
 ECO_LAYOUT  := $(ECO_BUILD)/layout
@@ -424,19 +424,31 @@ views: $(VIEWS_FILES) $(VIEWS_OUT)/check/lef.txt $(VIEWS_OUT)/check/pins.txt $(V
        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/check/liberty_$(corner).txt)
 
 # 900 MHZ GRADE
-# The delivered function (the frozen sources with the late change) synthesized and laid out afresh for a
-# 1,111 ps core clock, in the frozen outline with the same pins in the same order. Its build folder
-# holds the same stages as the frozen design's, and its settings differ only where flow/grade_900.tcl
-# says so.
-GRADE_BUILD ?= build/g900
-GRADE_SDC   := constraints/func_900.sdc
-GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC) \
-               SDC_ALL="$(GRADE_SDC) $(SDC_ALL)" GRADE_SETTINGS=flow/grade_900.tcl \
-               RTL="$(addprefix $(ECO_SRC)/,$(shell cat $(ECO_SRC)/rtl/files.f))"
+# Revision B of the delivered function (the frozen sources with the late change and the revision's
+# patches) synthesized and laid out afresh for a 1,111 ps core clock, in the frozen outline with the
+# same pins in the same order. Its build folder holds the same stages as the frozen design's, and its
+# settings differ only where flow/grade_900.tcl says so.
+GRADE_BUILD   ?= build/g900
+GRADE_SDC     := constraints/func_900.sdc
+GRADE_PATCHES := $(ECO_PATCHES) eco/revision_b.patch eco/revision_b_bench.patch
+GRADE_SRC     := $(GRADE_BUILD)/src
+GRADE_FLOW    ?= flow/grade_900.tcl
+GRADE_MAKE     = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC) \
+                 SDC_ALL="$(GRADE_SDC) $(SDC_ALL)" GRADE_SETTINGS=$(GRADE_FLOW) \
+                 RTL="$(addprefix $(GRADE_SRC)/,$(shell cat $(GRADE_SRC)/rtl/files.f))"
 
 .PHONY: grade-src grade-flow grade-ci grade-signoff grade-views
 
-$(GRADE_BUILD)/design.json: $(ECO_SRC)/design.json $(GRADE_SDC) scripts/grade_design.py
+$(GRADE_SRC)/inputs.sha: FORCE
+	$(call stamp,$(GRADE_PATCHES) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f -not -path '*__pycache__*' | sort),$(GRADE_PATCHES))
+
+$(GRADE_SRC)/design.json: $(GRADE_SRC)/inputs.sha
+	rm -rf $(addprefix $(GRADE_SRC)/,$(ECO_COPIED))
+	cp -r $(ECO_COPIED) $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(GRADE_SRC)
+
+$(GRADE_BUILD)/design.json: $(GRADE_SRC)/design.json $(GRADE_SDC) scripts/grade_design.py
 	python3 scripts/grade_design.py $< $@ --period-ns 1.111 --sdc $(GRADE_SDC)
 
 grade-src: $(GRADE_BUILD)/design.json
@@ -450,13 +462,13 @@ grade-flow: grade-src
 grade-ci: grade-src
 	$(GRADE_MAKE) ci-flow equiv
 	signoff run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/place/place.def -D grade=$(GRADE_BUILD) \
-	  -D eco=$(ECO_BUILD) -D frozen=$(BUILD) --out build/signoff-early-900
+	  -D frozen=$(BUILD) --out build/signoff-early-900
 
 # The patched sources and bench as lists for the simulator, with paths from the project's root.
-$(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/tb.f: $(ECO_SRC)/design.json
+$(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/tb.f: $(GRADE_SRC)/design.json
 	@mkdir -p $(GRADE_BUILD)
-	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f > $(GRADE_BUILD)/rtl.f
-	sed -e 's|^+incdir+|+incdir+$(ECO_SRC)/|' -e '/^+/!s|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/files.f > $(GRADE_BUILD)/tb.f
+	sed 's|^|$(GRADE_SRC)/|' $(GRADE_SRC)/rtl/files.f > $(GRADE_BUILD)/rtl.f
+	sed -e 's|^+incdir+|+incdir+$(GRADE_SRC)/|' -e '/^+/!s|^|$(GRADE_SRC)/|' $(GRADE_SRC)/tb/files.f > $(GRADE_BUILD)/tb.f
 
 .PHONY: grade-four-state
 grade-four-state: $(GRADE_BUILD)/rtl.f $(GRADE_BUILD)/tb.f
@@ -473,7 +485,7 @@ $(GRADE_BUILD)/compare.pass: grade-flow scripts/compare_frozen.py
 grade-signoff: grade-src grade-four-state
 	$(GRADE_MAKE) gds
 	$(MAKE) $(GRADE_BUILD)/compare.pass
-	signoff run signoff/$(TOP)_900.toml -D grade=$(GRADE_BUILD) -D eco=$(ECO_BUILD) -D frozen=$(BUILD) \
+	signoff run signoff/$(TOP)_900.toml -D grade=$(GRADE_BUILD) -D frozen=$(BUILD) \
 	  --out $(GRADE_BUILD)/signoff -j $(SIGNOFF_JOBS)
 	python3 scripts/scan_shift.py --netlist $(GRADE_BUILD)/final/final.v --out $(GRADE_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(GRADE_BUILD)/final/final.v
@@ -493,10 +505,10 @@ grade-views: grade-src
 	  --order flow/pin_order.txt > $(GRADE_BUILD)/views/check/slot_pins.txt || { cat $(GRADE_BUILD)/views/check/slot_pins.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_pins.txt
 
-# The grade's routed picture, drawn as the frozen design's.
+# The grade's routed layout drawn as the floorplan picture, with each macro named and its cells shaded.
 .PHONY: grade-picture
-doc/layout_900.png: $(GRADE_BUILD)/final/final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ IMAGE_WIDTH=600 IMAGE_LAYERS="M6 M7" \
-	  openroad -exit -no_splash flow/image.tcl > $(GRADE_BUILD)/final/image.log 2>&1
+doc/layout_900.png: $(GRADE_BUILD)/final/final.def flow/floorplan_image.py
+	klayout -zz -rd design=$< -rd out=$@ -rd width=1100 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -r flow/floorplan_image.py > $(GRADE_BUILD)/final/image.log 2>&1
 
 grade-picture: doc/layout_900.png
