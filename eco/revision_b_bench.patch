@@ -46,7 +46,7 @@ diff -ruN a/tb/nto_bench_late.svh b/tb/nto_bench_late.svh
 diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 --- a/tb/nto_bench_revb.svh
 +++ b/tb/nto_bench_revb.svh
-@@ -0,0 +1,611 @@
+@@ -0,0 +1,653 @@
 +    // TIMED REGISTER ACCESS
 +
 +    // Ring cycles are counted from the one in which the request header is on ring_in.
@@ -520,10 +520,40 @@ diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 +      record = {record, $sformatf(" %0d:%s", when, read_data == value ? "done" : "lost")};
 +    endtask
 +
++    // A write of SLOT_BASE_HI with its header 'offset' ring cycles after the first one in which the
++    // ring side is out of reset, then read back. In that first cycle the crossing is not idle yet, so
++    // the node hands the write over a cycle late, from its own copy of the data word. The response
++    // then comes after the times of an idle crossing, which is counted in 'late'.
++    task write_after_ring_reset(input int offset, input logic [31:0] value, inout int late, inout string record);
++      logic [31:0] read_data;
++      logic [15:0] allowed;
++      bit error;
++      bit answered;
++      bit after_allowed;
++      ring_wait_idle();
++      ring_reset_pulse(4);
++      ring_hold_until = ring_cycle + 2 + offset;
++      timed_access(1'b1, REG_SLOT_BASE_HI, value, -1, read_data, error, answered);
++      check(timed_header_cycle == ring_hold_until + 1,
++            $sformatf("bench: write header %0d ring cycles after the hold, 1 intended", timed_header_cycle - ring_hold_until));
++      check(answered && !error, $sformatf("write in ring cycle %0d after a ring reset answered %s", offset + 1,
++                                          answered ? "with ERROR" : "never"));
++      if (answered && !error) apply_register_write(REG_SLOT_BASE_HI, value);
++      reg_expect(REG_SLOT_BASE_HI, value, $sformatf("SLOT_BASE_HI written in ring cycle %0d after a ring reset", offset + 1));
++
++      allowed = allowed_last(REGISTER_CLKS);
++      after_allowed = timed_last_at >= 0;
++      for (int c = 0; c < 16; c++) if (allowed[c] && c >= timed_last_at) after_allowed = 1'b0;
++      if (after_allowed) late++;
++      record = {record, $sformatf(" %0d:%0d", offset + 1, timed_last_at)};
++    endtask
++
 +    // Ring reset alone in mid-traffic: in the data word's cycle, just after the hand-off, once the
-+    // core has the access, while the response is due and while its header is out
++    // core has the access, while the response is due and while its header is out. Then writes right
++    // after a ring reset, read back.
 +    task test_revb_ring_reset();
 +      string record;
++      int late;
 +      watchdog = cycle + 40000;
 +      start_up(4, 2047);
 +      read_latency = 150;
@@ -537,6 +567,18 @@ diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 +      $display("BENCH NOTE revb_ring_reset: write outcome by ring cycle of the ring reset:%s", record);
 +      traffic_on = 1'b0;
 +      wait_idle(20000);
++
++      // Writes in the first ring cycles after a ring reset, a value and its complement in turn. The
++      // port is idle first, because software changes SLOT_BASE only then.
++      record = "";
++      late = 0;
++      for (int offset = 0; offset < 3; offset++) begin
++        write_after_ring_reset(offset, 32'h5A3C_96E1, late, record);
++        write_after_ring_reset(offset, 32'hA5C3_691E, late, record);
++      end
++      $display("BENCH NOTE revb_ring_reset: write after a ring reset, last response word by ring cycle of the header:%s",
++               record);
++      check(late > 0, "bench: no write after a ring reset was handed over after its data word's cycle");
 +      check_counters();
 +      check_occupancies();
 +    endtask
