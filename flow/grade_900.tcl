@@ -1,5 +1,7 @@
 # POWER GRID
-# The grade keeps the 800 MHz grid. Wider via stacks at the free pool's macros, where the drop is
-# worst, did not lower it (run R14): the drop sits in the macros' own M4 pins and in the M9 straps
-# between the landing rows, which the slot fixes. A macro listed here would take the wide stacks.
+# The grade keeps the 800 MHz grid except over the free pool. An M8 strap there blocked the via stacks
+# of the macro's supply pins within about 2 um of it, so 29 of the even macro's 44 VDD pins had no stack
+# at either M9 strap and its current ran along 0.096 um M4 to the others (run R18). The two pool macros
+# take a stack at every pin and no M8 straps.
 set wide_stack_macros {}
+set stack_only_macros {u_lid_pool.u_ram_even.u_macro u_lid_pool.u_ram_odd.u_macro}

@@ -40,19 +40,28 @@ add_pdn_connect -grid core -layers [list M2 $high_strap] -cut_pitch $stack_cut_p
 # The SRAM supply pins run east to west on M4. Via stacks take them up where the M9 straps cross, and M8
 # straps over each macro tie those straps together. Stacks that would meet an M8 strap of the other
 # supply are left out, which the failed via report lists.
-proc macro_grid {name columns placement} {
+proc macro_grid {name columns placement {low_straps 1}} {
   lassign $::power_layers low_strap high_strap
   define_pdn_grid -name $name -voltage_domains CORE -macro {*}$placement -halo [list $::macro_row_halo]
-  add_pdn_stripe -grid $name -layer $low_strap -width [dict get $::strap_width $low_strap] \
-    -pitch [dict get $::strap_pitch $low_strap] -offset [dict get $::strap_offset $low_strap]
+  if {$low_straps} {
+    add_pdn_stripe -grid $name -layer $low_strap -width [dict get $::strap_width $low_strap] \
+      -pitch [dict get $::strap_pitch $low_strap] -offset [dict get $::strap_offset $low_strap]
+  }
   add_pdn_connect -grid $name -layers [list M4 $high_strap] -cut_pitch $::stack_cut_pitch -max_columns $columns
   # The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
-  add_pdn_connect -grid $name -layers $::power_layers -cut_pitch 0.114
+  if {$low_straps} {
+    add_pdn_connect -grid $name -layers $::power_layers -cut_pitch 0.114
+  }
 }
 
 # Macros where the drop map asks for it take wider stacks, as wide as the maximum M7 width allows.
 if {[llength $wide_stack_macros]} {
   macro_grid sram_wide [dict get $stack_columns wide] [list -instances $wide_stack_macros]
+}
+# An M8 strap blocks the stacks of the pins within about 2 um of it, so a small macro whose drop limits
+# takes stacks at every pin and no M8 straps.
+if {[llength $stack_only_macros]} {
+  macro_grid sram_stacks [dict get $stack_columns sram] [list -instances $stack_only_macros] 0
 }
 macro_grid sram [dict get $stack_columns sram] -default
 

@@ -31,6 +31,8 @@ set stack_cut_pitch  0.114               ;# um, V6 needs 0.078 and V8 0.114 for 
 set stack_columns    {core 2 sram 4 wide 6} ;# cuts across a strap in a via stack, to leave M3 to M7 tracks; 6 is the
                                          ;# most whose M7 pad stays within M7's maximum width of 0.64 um
 set wide_stack_macros {}               ;# macros that take the wide stacks
+set stack_only_macros {}               ;# macros that take via stacks and no M8 straps
+set pool_strap_steps {}                ;# free pool macros stepped west by M9 strap spacings, by instance
 
 # SCAN
 set scan_chains      12
