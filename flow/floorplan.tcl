@@ -194,11 +194,7 @@ set strap_grid [expr {$x0 + [dict get $strap_offset M9] - [dict get $strap_width
 set pool_x [expr {$state_x - $macro_gap - $pool_width}]
 set pool_x [expr {$strap_grid + floor(($pool_x - $strap_grid) / $strap_spacing) * $strap_spacing}]
 foreach name [unit_macros u_lid_pool fakeregfile_128x64] index {1 2} {
-  set x $pool_x
-  if {[dict exists $pool_strap_steps $name]} {
-    set x [expr {$pool_x - [dict get $pool_strap_steps $name] * $strap_spacing}]
-  }
-  place $name $x [expr {$y1 - $index * $pool_height - ($index - 1) * $macro_gap}] R0
+  place $name $pool_x [expr {$y1 - $index * $pool_height - ($index - 1) * $macro_gap}] R0
 }
 
 # Engine FIFOs on the east edge, pins west towards the builder and the matcher.

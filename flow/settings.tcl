@@ -32,7 +32,6 @@ set stack_columns    {core 2 sram 4 wide 6} ;# cuts across a strap in a via stac
                                          ;# most whose M7 pad stays within M7's maximum width of 0.64 um
 set wide_stack_macros {}               ;# macros that take the wide stacks
 set stack_only_macros {}               ;# macros that take via stacks and no M8 straps
-set pool_strap_steps {}                ;# free pool macros stepped west by M9 strap spacings, by instance
 
 # SCAN
 set scan_chains      12
