@@ -198,7 +198,7 @@ clean-flow:
 # reset check, the flow through global placement with its checks, equivalence and the early run, for the
 # frozen design and for the 900 MHz grade.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench -j $(SIGNOFF_JOBS)
 
 pytest:
 	python3 -m pytest -q tests
@@ -458,8 +458,11 @@ GRADE_GOAL ?= gds
 grade-flow: grade-src
 	$(GRADE_MAKE) $(GRADE_GOAL)
 
-# The grade's placed checks, its equivalence with the patched sources and its early sign-off run.
+# The grade's bench with both bench patches, its coverage and mutants, its placed checks, its equivalence
+# with revision B's sources and its early sign-off run.
 grade-ci: grade-src
+	signoff run signoff/$(TOP)_900.toml --only lock,design,bench,coverage,mutants -D grade=$(GRADE_BUILD) \
+	  -D frozen=$(BUILD) --out build/signoff-bench-900 -j $(SIGNOFF_JOBS)
 	$(GRADE_MAKE) ci-flow equiv
 	signoff run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/place/place.def -D grade=$(GRADE_BUILD) \
 	  -D frozen=$(BUILD) --out build/signoff-early-900
