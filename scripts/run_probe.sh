@@ -1,17 +1,22 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_probe.sh SOURCES OUT [PERIOD ...]
+# Usage: scripts/run_probe.sh RTL_SOURCES BENCH_SOURCES OUT [PERIOD ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 sources=$1
-out=$2
-shift 2
+bench=$2
+out=$3
+shift 3
 periods=("$@")
 [ ${#periods[@]} -gt 0 ] || periods=(1.25 1.111 1.0)
 
+# The two runs that the grade missed, and revision B's own two where the bench has them.
+tests=(latency,late_mixed qp_state,late_disable)
+[ -f "$bench/tb/nto_bench_revb.svh" ] && tests+=(stalls,revb_builder ring,revb_ring_time)
+
 mkdir -p "$out"
 sed "s|^|$sources/|" "$sources/rtl/files.f" > "$out/rtl.f"
-sed -e "s|^+incdir+|+incdir+$sources/|" -e "/^+/!s|^|$sources/|" "$sources/tb/files.f" > "$out/tb.f"
+sed -e "s|^+incdir+|+incdir+$bench/|" -e "/^+/!s|^|$bench/|" "$bench/tb/files.f" > "$out/tb.f"
 
 # BUILDS
 # The plain build and the coverage build, as sign-off makes them, with the two probes bound in.
@@ -27,7 +32,7 @@ done
 # RUNS
 for build in plain coverage; do
   for period in "${periods[@]}"; do
-    for test in latency,late_mixed qp_state,late_disable; do
+    for test in "${tests[@]}"; do
       log="$out/$build-$period-$test.log"
       "$out/$build/Vappledore_nto_tb" +test="$test" +period_ns="$period" +verilator+coverage+file+"$out/coverage.dat" \
         > "$log" 2>&1 || true
@@ -36,8 +41,10 @@ for build in plain coverage; do
       if [ "$test" = latency,late_mixed ]; then
         grep 'FIGURE mixed_capsules' "$log"
         python3 scripts/intake_backlog.py "$log"
-      elif [ "$build" = plain ]; then
+      elif [ "$test" = qp_state,late_disable ] && [ "$build" = plain ]; then
         python3 scripts/access_split.py "$log" --period-ns "$period"
+      else
+        grep 'BENCH NOTE revb\|BENCH FAIL' "$log" | head -6 || true
       fi
     done
   done
