@@ -239,3 +239,86 @@ changed design, whose bench is part of the change's patch.
        refusals and all 64 slots taken.
      - ``late_mixed``, ``late_reset``, ``late_ring_reset``, ``late_lids``,
        ``late_slots``
+
+Revision B
+----------
+
+Revision B was reviewed against the requirements, the plan and the change
+alone, by reading and by simulation of worked cases outside the project, and
+its tests were written from the specification by someone who had not written
+the RTL. Rows B1 to B7 are the review's and the test writer's findings. The
+review found no fault in the builder's record order, response routing or
+credits in about 1,300 simulated runs, nor in the ring node's passing of
+other frames and its response data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - B1
+     - A short ``rst_n`` pulse while a write's header or data word is on the
+       ring (3 ns, from 1 to 17 ns after the header's edge). The node hands
+       the write over one cycle sooner than before, before it sees the reset,
+       then answers ``ERROR``, while the core, already out of reset, performs
+       the write after its fill. The delivered design does the same for
+       pulses in the data word's cycle.
+     - serious
+     - The request carries the epoch that the node saw at the hand-off, held
+       with it, and the core refuses a request whose epoch differs from its
+       own ``GENERATION`` bit 0. No synchronizer is added.
+     - ``revb_core_reset``
+   * - B2
+     - The general rule gave ``ERROR`` for a core reset that ended less than
+       three ring cycles before the request, but a request whose header
+       follows the end of a reset by one cycle is answered without error, as
+       the locked ``core_reset`` run wants, in both designs.
+     - minor
+     - The rule now names the node's own view of the core reset at the
+       hand-off, two ring edges behind the core.
+     - ``core_reset``, ``revb_core_reset``
+   * - B3
+     - A ring reset just after the hand-off loses the access, although the
+       specification said that an access handed to the core completes there.
+       The core takes the request 3 to 4 core cycles after the toggle, and the
+       ring reset reaches it first by design. The delivered design does the
+       same one cycle later.
+     - minor
+     - The specification counts an access as taken at the core's capture, and
+       says that a ring reset before it can lose the access.
+     - ``revb_ring_reset``, with the pin falling in each of cycles 1 to 5
+   * - B4
+     - The access-time row for ``QP_COMMAND`` could be read as 2 more cycles
+       in all, or 2 more plus the wait at the queue-pair word.
+     - minor
+     - The row says 2 more, plus the wait of at most 3.
+     - ``revb_ring_time``
+   * - B5
+     - With every capsule a write and T = 322 cycles (w x T = 322), capsules
+       are taken every 6.07 cycles, and at T = 336 every 6.28. A write holds
+       its slot for about 16 cycles beyond T. The delivered design has the
+       same bound.
+     - serious
+     - The condition is w x (T + 16) at most 336, in the interface document
+       and the plan. No RTL change, as the slot count is the plan's.
+     - none in the bench; the review's simulation at T = 320 and 322
+   * - B6
+     - The builder's read logic for its third record can never act: a
+       resumed write takes a credit only while two are free, so it always
+       lands in one of the two oldest records.
+     - minor
+     - The read and response logic covers the two oldest records only, and
+       the RTL says why.
+     - ``revb_builder``, ``late_mixed``
+   * - B7
+     - The statement that a resumed write waits in admission for at most the
+       time in which two earlier ones leave the builder cannot be seen at the
+       ports, and one waited 37 cycles from its READ completion to its entry.
+     - minor
+     - The statement is gone. Resumed writes and their completions wait
+       instead of capsules, which the specification now says.
+     - ``revb_builder`` prints the longest wait

@@ -695,8 +695,10 @@ Performance
 
 With one capsule and one CQE offered every 6 cycles, each stream is taken at
 that rate, as long as the transport's RDMA READ latency T in cycles and the
-share w of writes among capsules keep w x T at or below 336 (56 slots for
-waiting writes, one capsule each 6 cycles). Without contention, the first beat
+share w of writes among capsules keep w x (T + 16) at or below 336 (56 slots
+for waiting writes, one capsule each 6 cycles). A write holds its slot for 16
+cycles beyond T: from its take to the READ request, and from the READ
+completion through the slot read, the builder and the entry's release. Without contention, the first beat
 of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
 handshake of the capsule's last beat, and the first work request of a CQE
 appears on ``tp_wr`` at most 7 cycles after the CQE's handshake.
@@ -847,12 +849,16 @@ designs:
   end two edges after the core's own reset ends. A request that it would hand
   over while it sees the core in reset is answered with ``ERROR`` and never
   performed.
-- A core reset that starts after the hand-off, or that started up to two
-  ``ring_clk`` edges before it, is seen by the node while it waits. The node
-  then answers ``ERROR`` at once, and the access may or may not have been
-  performed, as for a core reset during an access. Software reads the
-  register back, as the late change's rule for ``QP_COMMAND`` already asks.
-  In the delivered design this window lay one cycle later.
+- A core reset that starts after the hand-off, or up to two ``ring_clk``
+  edges before it, is seen by the node while it waits, and the node answers
+  ``ERROR`` at once. The request carries the epoch (``GENERATION`` bit 0)
+  that the node saw at the hand-off, and the core refuses a request whose
+  epoch differs from its own, so such a request is not performed when the
+  reset starts before the core takes it. A reset that starts after the core
+  took it falls under the general rule: the access may be lost, and it is
+  never performed twice. The delivered design carries no epoch with the
+  request, so it can perform an access after a core reset that its response
+  reported with ``ERROR``.
 
 Builder records
 ~~~~~~~~~~~~~~~
@@ -874,6 +880,6 @@ as before.
 
 The performance statement above holds for revision B also when the READ
 completions of writes arrive back to back: with one capsule and one CQE
-offered every 6 cycles and w x T at or below 336, capsule intake does not
-wait for a builder record. Resumed writes then wait in admission, and their
+offered every 6 cycles and w x (T + 16) at or below 336, capsule intake does
+not wait for a builder record. Resumed writes then wait in admission, and their
 READ completions on ``tp_wc``, instead.

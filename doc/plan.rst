@@ -165,13 +165,16 @@ access at all.
 Capsule slots
 ~~~~~~~~~~~~~
 
-A write holds its capsule slot for the round trip T of its RDMA READ, and a
-read for a few cycles. With a write share w and one capsule every 6 cycles,
-w x T / 6 slots are held by writes. The 56 slots that writes may take therefore
-carry the sustained rate while w x T is at most 336 cycles. At a 50% mix the
-RDMA READ may take up to 672 cycles (840 ns). Beyond that the block slows down
-to the rate at which READ completions release slots, and reads still flow
-through the 8 slots that only they can take.
+A write holds its capsule slot for the round trip T of its RDMA READ and 16
+cycles more (from its take to the READ request, and from the READ completion
+to the entry's release), and a read for a few cycles. With a write share w and
+one capsule every 6 cycles, w x (T + 16) / 6 slots are held by writes. The 56
+slots that writes may take therefore carry the sustained rate while
+w x (T + 16) is at most 336 cycles. At a 50% mix the RDMA READ may take up to
+656 cycles (820 ns). Beyond that the block slows down to the rate at which
+READ completions release slots, and reads still flow through the 8 slots that
+only they can take. The plan first left out the 16 cycles, which the review of
+revision B found by simulation (review row B5).
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -435,23 +438,26 @@ ECO procedure
 900 MHz grade
 -------------
 
-Release 1.2 adds a faster grade of the delivered block for the same slot: the
-frozen RTL with the late change, NUM_LSQ 128 and the patched bench, with the
-core clock at 1.111 ns (900 MHz). Its limits are the 800 MHz ones with that
-period; the port budgets stay in ns, so they are now 45% (transport) and 56%
-(queue engine) of the period. Its RTL is not changed. It is synthesized
-afresh at its own period and laid out in the frozen design's outline, with
-the same rows, pins, pin order, keep-out and macro places, so that it fits
-the slot unchanged. Its flow reads the frozen settings and adds only the
-grade's period (constraints/func_900.sdc) and a settings file of its own
-(flow/grade_900.tcl), which keeps the 800 MHz grid. The attempts are in run
-R14, its sign-off in R15, and the release run that rebuilt it in R16.
+Release 1.2 added a faster grade of the delivered block for the same slot,
+with the core clock at 1.111 ns (900 MHz). Its limits are the 800 MHz ones
+with that period; the port budgets stay in ns, so they are now 45%
+(transport) and 56% (queue engine) of the period. From release 1.3 the grade
+is revision B of the delivered RTL (below, "Revision B"), with NUM_LSQ 128
+and the bench with both bench patches. It is synthesized afresh at its own
+period and laid out in the frozen design's outline, with the same rows, pins,
+pin order, keep-out and macro places, so that it fits the slot unchanged. Its
+flow reads the frozen settings and adds only the grade's period
+(constraints/func_900.sdc) and a settings file of its own
+(flow/grade_900.tcl), which changes the grid over the free pool. The attempts
+of release 1.2 are in run R14 and its sign-off in R15; those of release 1.3 in
+R18 and its sign-off in R19.
 
 Where the 139 ps came from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The period is 139 ps shorter. Sign-off's setup slack at SS of each endpoint,
-by path class, on the frozen layout and on the grade, as
+by path class, on the frozen layout and on release 1.2's grade (the delivered
+RTL), as
 ``scripts/compare_slack.py`` reads them from the timing tables of the grade's
 sign-off (R15) and of the frozen layout's slack check, run beside it on the
 layout of R13 rebuilt:
@@ -532,13 +538,21 @@ routing (``make ir-estimate``, the router's static analysis with default
 activity on a placed database) ranked via stacks of 8 cut columns there
 first. In sign-off they lowered VSS's drop to 1.70% but VDD's only to 2.96%,
 and their M7 pads broke the deck's maximum M7 width; 6 columns kept the
-width but, with the placement that followed, dropped 3.10% on VDD. The
-current report shows why: each VDD pin of the macro is a 0.096 um M4 wire
-that takes its current from stacks 1.2 and 2.4 um from its centre, where
-sign-off charges it, and the M9 straps above carry the current of the macro
-and of the cells under them from landing rows 24 um apart. The grade
-therefore keeps the 800 MHz grid. A pool macro moved under a VDD strap, or
-landing rows closer than 24 um, are the changes left; neither was made.
+width but, with the placement that followed, dropped 3.10% on VDD, and
+release 1.2 kept the 800 MHz grid.
+
+For release 1.3 we read the grid builder's failed-via report (R18). Each M8
+strap of the macro grid blocks the via stacks of the supply pins within
+about 2 um of it, since a stack's M8 pad would meet the strap. At 12 um pitch
+with one strap of each supply, that left 29 of the even pool macro's 44 VDD
+pins without a stack, and its current ran along the 0.096 um M4 pins to the
+rest. Over the 8.36 um pool macros the M8 straps join only two M9 straps of
+each supply, which the DPU's landing rows join as well, so the grade leaves
+them out there and builds a stack at every pin (``stack_only_macros`` in
+flow/grade_900.tcl). Revision B's grade then drops 1.39% on VDD and 1.23% on
+VSS (R18). Moving the even pool macro one strap spacing, to put a VDD strap at
+its pins' middle, lowered VDD to 2.38% but raised VSS to 2.61%, and was not
+taken.
 
 The estimate reads 1.8 to 2 times sign-off's figure on the routed 800 MHz
 layout (R14). It showed that denser M8 straps over the macros would break
@@ -571,6 +585,14 @@ arrives, when no passing word needs ``ring_out``. A write then takes 24
 ``ring_clk`` cycles in place of 30. No synchronizer stage changes, and the
 request is still held stable from its toggle until the core captures it.
 
+The earlier hand-off lets a request reach the core before the node has seen
+a core reset that began while the request arrived. The node then answers
+``ERROR`` while the core, out of reset again, would perform the access (review
+row B1). The request therefore carries, held with it, the epoch
+(``GENERATION`` bit 0) that the node saw at the hand-off, and the core refuses
+it when its own epoch differs. The epoch already crosses through its own
+synchronizer, so no synchronizer is added.
+
 Builder records
 ~~~~~~~~~~~~~~~
 
@@ -582,6 +604,8 @@ Revision B gives the builder three records and admission three credits, lets
 a resumed write take a credit only while two are free, and reads the context
 of every waiting record as soon as it arrives, oldest first. Responses come
 back in the order of the reads, so each goes to the oldest record with a read
-outstanding. A capsule then always finds a record, and resumed writes, at
-most one every four cycles from admission, still have two records, which
-hold them for about seven cycles each.
+outstanding. Since a resumed write takes a credit only while two are free,
+it always lands in one of the two oldest records, so only those two have the
+read logic. A capsule then always finds a record, and resumed writes, at most
+one every four cycles from admission, still have two records, which hold
+them for about seven cycles each.

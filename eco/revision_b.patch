@@ -42,7 +42,7 @@ diff -ruN a/rtl/nto_admission.sv b/rtl/nto_admission.sv
 diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 --- a/rtl/nto_builder.sv
 +++ b/rtl/nto_builder.sv
-@@ -59,20 +59,26 @@
+@@ -59,20 +59,27 @@
    logic [63:0] dwords23;
    logic        dwords23_clk;
  
@@ -58,6 +58,7 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 -  logic        head_clk;
 -  logic        second_clk;
 +  localparam int RECORDS = 3;
++  localparam int WAITING = 2;                // the records that can hold a resumed write
  
 -  logic        entry_fire;
 -  logic        read_issued;
@@ -68,21 +69,21 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 +  record_t            records_next [RECORDS];
 +  logic [RECORDS-1:0] filled;
 +  logic [RECORDS-1:0] filled_next;
-+  logic [RECORDS-1:0] asked;                 // context read issued, response still to come
-+  logic [RECORDS-1:0] asked_next;
++  logic [WAITING-1:0] asked;                 // context read issued, response still to come
++  logic [WAITING-1:0] asked_next;
 +  logic [RECORDS-1:0] record_load;
 +  logic [RECORDS-1:0] record_clk;
 +  logic [RECORDS-1:0] arrival;               // where the incoming record is written
-+  logic [RECORDS-1:0] read_select;
-+  logic [RECORDS-1:0] response_target;
-+  logic [RECORDS-1:0] response_place;
++  logic [WAITING-1:0] read_select;
++  logic [WAITING-1:0] response_target;
++  logic [WAITING-1:0] response_place;
 +
 +  logic               entry_fire;
 +  logic               read_accept;
  
    logic             entry_ready;
    logic             committed;
-@@ -116,83 +122,109 @@
+@@ -116,83 +123,106 @@
    end
  
    // RECORD QUEUE
@@ -138,16 +139,18 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 +  // CONTEXT READ
 +  // A resumed write reads its context as soon as it holds a record, oldest first, so that a run of
 +  // resumed writes does not wait for one read after another. Responses return in the order of the
-+  // reads, so each belongs to the oldest record with a read outstanding.
++  // reads, so each belongs to the oldest record with a read outstanding. Admission hands a resumed
++  // write a credit only while two are free, so at most one record is older than it, and only the
++  // two oldest records ever wait for a read.
 +  always_comb begin
 +    read_select     = '0;
 +    response_target = '0;
-+    for (int i = RECORDS - 1; i >= 0; i--) begin
++    for (int i = WAITING - 1; i >= 0; i--) begin
 +      if (filled[i] && records[i].waiting && !asked[i]) begin
-+        read_select = RECORDS'(1) << i;
++        read_select = WAITING'(1) << i;
 +      end
 +      if (asked[i]) begin
-+        response_target = RECORDS'(1) << i;
++        response_target = WAITING'(1) << i;
 +      end
      end
    end
@@ -164,14 +167,8 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
  
 -  always_ff @(posedge head_clk) begin
 -    head <= head_next;
-+  always_comb begin
-+    context_read_lid = records[0].lid;
-+    for (int i = 1; i < RECORDS; i++) begin
-+      if (read_select[i]) begin
-+        context_read_lid = records[i].lid;
-+      end
-+    end
-   end
+-  end
++  assign context_read_lid = read_select[1] ? records[1].lid : records[0].lid;
  
 -  nto_clock_gate u_second_gate (
 -    .clk         (clk),
@@ -196,6 +193,8 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 +      if (arrival[i]) begin
 +        records_next[i] = incoming;
 +      end
++    end
++    for (int i = 0; i < WAITING; i++) begin
 +      if (response_place[i]) begin
 +        records_next[i].dwords23  = context_response_address;
 +        records_next[i].one_page  = within_one_page(context_response_length);
@@ -252,6 +251,84 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
      end
    end
  
+diff -ruN a/rtl/nto_config.sv b/rtl/nto_config.sv
+--- a/rtl/nto_config.sv
++++ b/rtl/nto_config.sv
+@@ -64,6 +64,7 @@
+   logic [11:0] request_addr;
+   logic        request_write;
+   logic [31:0] request_wdata;
++  logic        request_epoch;
+   logic        acknowledge_toggle;
+   logic        core_busy;
+   logic        core_error;
+@@ -101,6 +102,7 @@
+     .request_addr       (request_addr),
+     .request_write      (request_write),
+     .request_wdata      (request_wdata),
++    .request_epoch      (request_epoch),
+     .acknowledge_toggle (acknowledge_toggle),
+     .core_busy          (core_busy),
+     .core_error         (core_error),
+@@ -125,6 +127,8 @@
+     .request_addr       (request_addr),
+     .request_write      (request_write),
+     .request_wdata      (request_wdata),
++    .request_epoch      (request_epoch),
++    .core_epoch         (generation[0]),
+     .acknowledge_toggle (acknowledge_toggle),
+     .busy               (core_busy),
+     .response_error     (core_error),
+diff -ruN a/rtl/nto_core_bridge.sv b/rtl/nto_core_bridge.sv
+--- a/rtl/nto_core_bridge.sv
++++ b/rtl/nto_core_bridge.sv
+@@ -10,6 +10,8 @@
+   input  logic [11:0] request_addr,        // ring_clk domain, held
+   input  logic        request_write,       // ring_clk domain, held
+   input  logic [31:0] request_wdata,       // ring_clk domain, held
++  input  logic        request_epoch,       // ring_clk domain, held
++  input  logic        core_epoch,          // generation bit 0
+   output logic        acknowledge_toggle,
+   output logic        busy,
+   output logic        response_error,      // held from the acknowledge to the next capture
+@@ -45,7 +47,8 @@
+ 
+   // CAPTURE AND FINISH
+   // A request found pending in the first cycle after a core reset may have started before it,
+-  // so it is answered with an error and not performed.
++  // so it is answered with an error and not performed. So is one that the ring side handed over
++  // with the epoch from before a core reset, because the ring side answers it with an error too.
+   logic after_reset;
+   logic stale;
+   logic capture;
+@@ -69,7 +72,7 @@
+       end
+     end else if (capture) begin
+       busy  <= 1'b1;
+-      stale <= after_reset;
++      stale <= after_reset | (request_epoch != core_epoch);
+     end else if (finish) begin
+       busy               <= 1'b0;
+       acknowledge_toggle <= request_seen;
+diff -ruN a/rtl/nto_ring_bridge.sv b/rtl/nto_ring_bridge.sv
+--- a/rtl/nto_ring_bridge.sv
++++ b/rtl/nto_ring_bridge.sv
+@@ -18,6 +18,7 @@
+   output logic [11:0] request_addr,        // held from the toggle until the core captures it
+   output logic        request_write,
+   output logic [31:0] request_wdata,
++  output logic        request_epoch,       // the epoch that the ring side saw at the hand-off
+   input  logic        acknowledge_toggle,  // clk domain
+   input  logic        core_busy,           // clk domain
+   input  logic        core_error,          // clk domain, held from the acknowledge on
+@@ -94,6 +95,7 @@
+     request_addr  <= access_addr;
+     request_write <= access_write;
+     request_wdata <= access_wdata;
++    request_epoch <= epoch_synced;
+   end
+ 
+   // RESPONSE
 diff -ruN a/rtl/nto_ring_node.sv b/rtl/nto_ring_node.sv
 --- a/rtl/nto_ring_node.sv
 +++ b/rtl/nto_ring_node.sv
