@@ -46,7 +46,7 @@ diff -ruN a/tb/nto_bench_late.svh b/tb/nto_bench_late.svh
 diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 --- a/tb/nto_bench_revb.svh
 +++ b/tb/nto_bench_revb.svh
-@@ -0,0 +1,653 @@
+@@ -0,0 +1,723 @@
 +    // TIMED REGISTER ACCESS
 +
 +    // Ring cycles are counted from the one in which the request header is on ring_in.
@@ -630,24 +630,94 @@ diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 +      reg_expect(REG_SLOT_BASE_HI, slot_base[63:32], "SLOT_BASE_HI after the core reset");
 +    endtask
 +
++    localparam int PULSE_OFFSET_MAX = 17;      // ns after the header's ring edge, up to the end of the data word
++
++    // A write of CONTROL met by a 3 ns core reset whose pin falls 'offset' ns after the ring edge
++    // that puts the request header on ring_in, so while the header or the data word is on the ring.
++    // The pulse ends within a ring_clk period and the node may never see it, yet the write must not
++    // be done after it. GENERATION shows that the pulse did reset the core.
++    task core_pulse_at_request(input int offset, inout logic [5:0] last_generation, inout int performed,
++                               inout string record);
++      logic [31:0] read_data;
++      longint start;
++      bit error;
++      bit answered;
++      ring_wait_idle();
++      @(ring_tick);
++      start = ring_cycle;
++
++      // the header goes out two ring edges (20 ns) after this one
++      ring_hold_until = start + 2;
++      fork
++        begin
++          #(20.0 + real'(offset));
++          set_resets(1'b0, ring_rst_pin);
++          #3.0;
++          set_resets(1'b1, ring_rst_pin);
++        end
++      join_none
++      timed_access(1'b1, REG_CONTROL, 32'd5, -1, read_data, error, answered);
++      check(timed_header_cycle == start + 3,
++            $sformatf("bench: request header %0d ring cycles after the pulse was set up, 3 intended", timed_header_cycle - start));
++      check(answered && error, $sformatf("write with a core reset %0d ns after its header answered %s", offset,
++                                         answered ? "without ERROR" : "never"));
++
++      // read back once the fill has ended
++      while (!rst_pin || cycle - core_release < FILL_CYCLES + 8) @(core_tick);
++      reg_read(REG_CONTROL, read_data);
++      check(read_data == 32'd9, $sformatf("CONTROL reads %0d after a write met by a core reset %0d ns after its header, 9 expected",
++                                          read_data, offset));
++      apply_register_write(REG_CONTROL, read_data);
++      record = {record, $sformatf(" %0d:%0d", offset, timed_last_at)};
++      if (read_data == 32'd5) begin
++        performed++;
++        record = {record, " done"};
++      end
++
++      reg_read(REG_GENERATION, read_data);
++      check(read_data == {26'd0, last_generation + 6'd1},
++            $sformatf("GENERATION reads %0d after a 3 ns core reset, %0d before", read_data, last_generation));
++      last_generation = read_data[5:0];
++    endtask
++
++    task core_pulse_sweep();
++      logic [31:0] read_data;
++      logic [5:0] last_generation;
++      int performed;
++      string record;
++      reg_read(REG_GENERATION, read_data);
++      last_generation = read_data[5:0];
++      performed = 0;
++      record = "";
++      for (int offset = 1; offset <= PULSE_OFFSET_MAX; offset++) begin
++        core_pulse_at_request(offset, last_generation, performed, record);
++      end
++      $display("BENCH NOTE revb_core_reset: write met by a 3 ns core reset, pin offset in ns and last response word:%s",
++               record);
++      $display("BENCH NOTE revb_core_reset: write done after the reset at %0d of %0d offsets", performed, PULSE_OFFSET_MAX);
++      if (lba_shift != 9) reg_write(REG_CONTROL, 32'd9);
++    endtask
++
 +    task enable_builder_queues();
 +      for (int q = 0; q < 8; q++) lsq_config(q, 2047, 1'b1);
 +      enable_queue_pairs(0, 16);
 +    endtask
 +
 +    // Core reset alone: asserted at a request's data word, short and long, with the access after
-+    // each; then in mid-traffic while resumed writes go through the builder
++    // each; 3 ns pulses anywhere in the request; then in mid-traffic while resumed writes go through
++    // the builder
 +    task test_revb_core_reset();
 +      string record;
 +      int resumed;
 +      bit after_error;
-+      watchdog = cycle + 60000;
++      watchdog = cycle + 80000;
 +      traffic_defaults();
 +      power_on();
 +      wait_cycles(FILL_CYCLES + 40);
 +      record = "";
 +      core_reset_at_data(1, 1'b0, record);
 +      core_reset_at_data(6, 1'b1, record);
++      core_pulse_sweep();
 +
 +      enable_builder_queues();
 +      traffic_short_percent = 0;
