@@ -134,12 +134,12 @@ only while the port is idle.
 The 900 MHz grade
 -----------------
 
-Release 1.2 also delivers a 900 MHz grade of the same block, with the late
-change, for the same slot (its plan is in the plan document, "900 MHz
-grade"). ``make signoff`` builds its views into ``build/g900/views`` with the
-same rules and checks as the delivered layout's (below, run R16), and
-checks its abstract and pin table against the delivered 800 MHz layout as
-well.
+The block also comes as a 900 MHz grade for the same slot (its plan is in the
+plan document, "900 MHz grade"). From release 1.3 the grade is revision B of
+the delivered RTL, which the 800 MHz layouts do not carry. ``make signoff``
+builds its views into ``build/g900/views`` with the same rules and checks as
+the delivered layout's (below), and checks its abstract and pin table against
+the delivered 800 MHz layout as well.
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +149,46 @@ well.
    * - Abstract LEF
      - The same outline, the same signal pins on the same layers and
        rectangles, the same supply straps and the same keep-out opening.
-       Checked against the 800 MHz layout's DEF: 1,628 signal pins, size
-       266.382 x 167.13 um, 0 faults (R16)
+       Checked against the 800 MHz layout's DEF (R20)
    * - Pin order
      - The same file, and every pin in the same place. Checked against the
-       800 MHz layout's DEF: 1,628 pins, 0 faults (R16)
+       800 MHz layout's DEF (R20)
    * - Timing model
      - Differs: a new netlist, timed at 1.111 ns
    * - Parasitics, netlist, GDS
      - Differ: the grade is synthesized, placed and routed afresh; the macro
-       places are the same
+       places are the same, and the free pool's two macros have no M8 straps
+       over them
    * - Constraints
      - ``sdc/func_900.sdc`` has the core clock at 1.111 ns and the same port
        delays in ns; ``sdc/shift.sdc`` is the same mode, written from the
        grade's database
+
+The grade differs from the 800 MHz block in what the DPU sees in three ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz block (delivered)
+     - 900 MHz grade (revision B)
+   * - Register access, header on ``ring_in`` to last response word on
+       ``ring_out``
+     - 8 ``ring_clk`` cycles (9 for ``QP_COMMAND`` when the core's part
+       ends after the next ring edge)
+     - 6 cycles (7)
+   * - Builder records and lane credits
+     - 2. A run of back-to-back READ completions can hold capsule intake
+       (README, open items)
+     - 3, one always left to capsule intake
+   * - Placed cells
+     - 47,391 (late change, R13)
+     - 51,674 (R19), 1,983 more than release 1.2's grade; synthesis gave
+       1,425 more for revision B, most for the builder's third record
+
+The ring protocol, the registers and every rule of the interface document are
+the same, so the fabric's software needs no change. It may see responses two
+ring cycles sooner.
 
 To take the faster grade, the DPU
 
@@ -175,15 +201,8 @@ To take the faster grade, the DPU
 - keeps the register ring at 100 MHz. The crossing constraints keep their
   bound of 1,250 ps, which stays below the two core cycles (2.22 ns) that the
   handshake holds its data;
-- allows 130.9 mW at the workload in its power budget, against 125.4 mW
-  for the delivered 800 MHz layout, and the block's own drop of 2.997% on
-  VDD and 2.15% on VSS (R15), landed on the same M9 straps.
-
-The grade is not signed off: its bench fails one run whose check counts
-capsules while a queue-pair write goes over the ring, whose time is fixed in
-ns, and in the coverage build one run that counts capsules in a window
-(README, open items). Its function is the delivered one, proved equivalent
-to the patched RTL.
+- allows the grade's power at the workload and its own drop (README, R19) in
+  its budgets, landed on the same M9 straps.
 
 Hand-off views
 --------------
@@ -197,8 +216,8 @@ rules by pointing these at its own folder and GDS::
 
    make views VIEWS_FROM=<eco build>/layout VIEWS_GDS=<eco build>/gds/appledore_nto.gds
 
-The views of release 1.2 come from the late change's layout of that release,
-which ``make signoff`` builds and checks in ``build/eco/views`` (run R16). It
+The views of release 1.3 come from the late change's layout of that release,
+which ``make signoff`` builds and checks in ``build/eco/views`` (run R20). It
 is the layout of release 1.1 (R13), unchanged.
 
 .. list-table::

@@ -11,12 +11,15 @@ layout.
 Synthesis
 ---------
 
-Revision B synthesized to 37,304 cells (21,074 um2) where the delivered RTL
-gave 35,879 (20,882 um2) at the same period (R14). Of the 1,425 cells added,
-326 are flops that keep the builder's name, most of them the third record,
-and the rest are the record queue's selection and the read routing, which
-synthesis does not name. The ring node's and admission's cell counts did not
-change.
+The attempts ran on revision B as first written (commit db3a11a), which
+synthesized to 37,304 cells (21,074 um2) where the delivered RTL gave 35,879
+(20,882 um2) at the same period (R14). Of the 1,425 cells added, 326 are
+flops that keep the builder's name, most of them the third record, and the
+rest are the record queue's selection and the read routing, which synthesis
+does not name. The review then removed the read logic of the third record
+and added the request's epoch (review rows B1 and B6). That revision
+synthesized to 36,739 cells (21,038 um2), 860 more than the delivered RTL,
+and was laid out with C3's grid in R19.
 
 The attempts
 ------------

@@ -195,6 +195,38 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123, incremental, 127
      - 0
      - 6,248 um2, 6,254 um2, 6,431 um2
+   * - R17, the grade's two bench misses measured, delivered RTL against revision B
+     - simulation, plain and coverage builds, 1.25 to 1.0 ns
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+   * - R18 C1, revision B with release 1.2's grid
+     - final stage; drop 2.997% VDD in sign-off's ir check
+     - +51.9 ps (flow)
+     - 0
+     - +6.8 ps (flow)
+     - 134
+     - 0
+     - not read
+   * - R18 C2, the even pool macro one strap spacing west
+     - final stage; drop 2.38% VDD, 2.61% VSS
+     - +40.8 ps (flow)
+     - 0
+     - +4.8 ps (flow)
+     - 166
+     - 0
+     - not read
+   * - R18 C3, no M8 straps over the pool macros
+     - final stage; drop 1.39% VDD, 1.23% VSS
+     - +36.0 ps (flow)
+     - 0
+     - +7.7 ps (flow)
+     - 200
+     - 0
+     - not read
 
 The last release row is the release that the README reports, the frozen design
 first, the late change second and the 900 MHz grade third. Its figures are in

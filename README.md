@@ -8,9 +8,11 @@ with an RDMA WRITE and a response SEND when the entry completes. It is one flat
 ASAP7 block at 800 MHz with 16 SRAM macros and 128 local submission queues. The
 delivered layout carries one late change, made as an ECO on the signed-off
 layout: a capsule whose transfer would overrun its slot, or whose queue pair is
-disabled, is refused at once. A 900 MHz grade of the same delivered block
-fits the same slot: the same outline, pins and pin order, with the core clock
-at 1.111 ns.
+disabled, is refused at once. A 900 MHz grade fits the same slot: the same outline, pins and pin order, with
+the core clock at 1.111 ns. It carries revision B of the RTL, which shortens
+each register access over the ring by two ring cycles and gives the builder a
+third record, so that a run of returning RDMA READs no longer holds capsule
+intake.
 
 ![Floorplan: macros by unit, the monitor keep-out and the placed cells](doc/floorplan.png)
 
@@ -18,53 +20,39 @@ The floorplan picture and the routed picture (doc/layout.png, M6 and M7) are
 drawn from the frozen layout of run R07 (commit 5273c2c). The late change adds
 its cells east of the capsule buffer and beside the free pool
 (doc/late_change.png, drawn from the layout of run R13). The 900 MHz grade's
-routed picture (doc/layout_900.png, M6 and M7) is drawn from its layout of
-run R16.
+picture (doc/layout_900.png) is drawn in the same way as the floorplan, with
+each macro named, from its routed layout of run R19.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `1de7ae7`. It adds a 900 MHz grade of the delivered
-block, `appledore_nto_900`, as a third sign-off level beside the 800 MHz
-frozen design and its late change, which stay as they were in release 1.1
-(every recorded figure equals R13's; runs/r16_release.rst says how their
-DEFs were compared). The grade is the
-delivered function (the frozen RTL with the late change, NUM_LSQ 128, the
-patched bench), synthesized afresh with the core clock at 1.111 ns and laid
-out in the same slot: the same die, core, pins, pin order, keep-out and macro
-places, and the 800 MHz power grid (doc/plan.rst, "900 MHz grade";
-runs/r14_grade_attempts.rst).
+Release 1.3 is commit `{{REL}}`. It signs off the 900 MHz grade,
+`appledore_nto_900`, on revision B of the RTL, beside the 800 MHz frozen
+design and its late change, which stay as they were in release 1.1. The
+grade of release 1.2 missed two runs of the locked bench. Run R17 measured
+both: a queue-pair write spent two of every ten ring cycles of each access in
+the ring node itself, and capsule intake waited for a builder record while a
+run of resumed writes held both records. Revision B (doc/plan.rst,
+"Revision B"; doc/interface.rst, "Revision B") is a patch on the late change's
+sources, with its review (doc/design_review.rst, B1 to B7) and a bench patch
+of its own, and the grade is synthesized afresh from it at 1.111 ns in the
+same slot. Its grid leaves the M8 straps out over the free pool's two macros,
+which lowered the drop from 2.997% to 1.39% on VDD (R18).
 
 One `make signoff` in a fresh clone of that commit, with an empty build
 folder and an empty HOME, rebuilt all three layouts from the committed files
 to GDS, signed off each, ran every script of the project on each, drew the
 pictures and built the hand-off views of the delivered layout and of the
-grade in 147 min 54 s (run R16, runs/r16_release.rst). It ended with
+grade in {{TIME}} (run R20, runs/r20_release.rst). It ended with
 
-    SIGNOFF PASS appledore_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS appledore_nto_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF OPEN appledore_nto_900 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+{{VERDICTS}}
 
-The grade is not signed off. Every check of its layout passed, including
-timing at 1.111 ns, DRC, LVS, the drop, the frozen slot and equivalence,
-but four groups stay open on the grade's pending list. The bench run
-`qp_state,late_disable` counts capsules while a queue-pair write goes over
-the 100 MHz register ring, whose time is fixed in ns; it fails at 1.111 ns
-in the bench and on both gate-level netlists, and with it failing the
-mutant run has no verdict. In the coverage build the run
-`latency,late_mixed` takes one capsule fewer than its window wants (open
-items below). The release may change neither RTL nor bench.
+{{RELNOTES}}
 
-The `lock` check compared the clone's limits with the locked copy beside
-its folder. In a checkout that stands alone, `lock` has nothing to compare
-and is not applicable, so the same run ends with one check fewer passed at
-each level. Later commits change only documents and run records. `make ci`
-on the same commit, from a fresh clone with an empty HOME, passed in 12 min
-4 s.
-
-Release 1.1 is commit `50998ea` (run R13), and release 1.0 commit `2b2723c`
-(run R11). Release 1.1 changed only the late change's netlist patch against
-1.0: 164 instances added and 85 removed, where 1.0 added 1,754 and removed
-1,310 (runs/r12_late_change_patch.rst).
+Release 1.2 is commit `1de7ae7` (run R16), release 1.1 commit `50998ea`
+(run R13), and release 1.0 commit `2b2723c` (run R11). Release 1.1 changed
+only the late change's netlist patch against 1.0: 164 instances added and 85
+removed, where 1.0 added 1,754 and removed 1,310
+(runs/r12_late_change_patch.rst).
 
 ## Targets and results
 
@@ -162,37 +150,32 @@ Closed:
   the patch built at the logic difference and proved before layout (R12).
 - Sign-off of both 800 MHz designs by one `make signoff` from a fresh clone
   (R13, and again in R16), and the hand-off views of the delivered layout.
-- The 900 MHz grade's layout in the same slot: synthesis at its period, the
-  VT plan, timing, hold at FF, the drop, DRC, LVS, equivalence, the frozen
-  slot, scan, clock gating and the four-state check all pass (R15, R16), and
-  its views are built and checked.
+- The 900 MHz grade on revision B: the measurements of its two misses (R17),
+  the revision's specification, plan, review (B1 to B7), RTL patch and bench
+  patch, the grid change at the free pool (R18), and its sign-off ({{GRADE_STATUS}}).
 
 Open, and weak points:
 
-- The 900 MHz grade is not signed off (SIGNOFF OPEN). The bench run
-  `qp_state,late_disable` wants a queue-pair write answered within a
-  96-capsule burst. The write is three register writes over the 100 MHz
-  ring, whose time is fixed in ns, and at 1.111 ns the burst ends first
-  (the run passes at 1.14 ns and fails from 1.12 ns down). The same run fails
-  on both gate-level netlists and leaves the mutant run without a verdict.
-  The queue-pair word itself took the write within 2 cycles, within the
-  interface's three. No change of RTL or bench was made, as the release
-  allows none.
-- In the grade's coverage build the run `latency,late_mixed` takes 498
-  capsules in its 3,000-cycle window where its check wants 499. Capsule
-  intake waited 9 cycles for a builder record while resumed writes held the
-  builder. The RTL does not depend on the period, so the same stimulus would
-  stall it the same way at 800 MHz (reasoned, not simulated): the delivered
-  design has this stall at the edge of the run's bar.
-- The grade drops 2.997% on VDD and 2.15% on VSS against 3% per rail, a
-  margin of 0.003 points on VDD at the free pool's even macro. Wider via stacks there did not lower
-  VDD's drop (R14); the drop sits in the macro's M4 pins and in the M9 straps
-  between the landing rows. Moving the pool macros under a VDD strap, or
-  closer landing rows from the DPU's grid, was not tried.
-- The 800 MHz layouts' drop on VDD is 2.84% against 3%, at the same macros.
-- R16 could not compare the 800 MHz DEFs with R13's files byte for byte,
-  since those stayed on a machine that has been replaced; every recorded
-  figure of both designs equals R13's (runs/r16_release.rst).
+- The delivered 800 MHz design misses the specification's capsule rate when
+  the READ completions of a run of writes come back together: in the bench
+  patch's run `revb_builder` it takes 245 capsules where 300 were offered at
+  one every 6 cycles (R17, at 1.25 ns). The run is deterministic, and the
+  800 MHz layouts carry the delivered RTL, which revision B does not replace
+  there: that would be a functional ECO on the delivered layout, which this
+  release does not include. The locked bench does not offer completions this
+  way, so the 800 MHz sign-off does not see it.
+- The rate condition of the specification was w x T at most 336. Review
+  row B5 showed by simulation, outside the project, that a write holds its
+  slot 16 cycles beyond T, so the rate holds only while w x (T + 16) is at
+  most 336, in both designs; the documents now say so. No bench run checks
+  the edge.
+- In the delivered design a short core reset while a register write is on the
+  ring can be answered with `ERROR` although the core performs the write
+  after its fill (review row B1). Revision B refuses such a write; the 800 MHz
+  layouts keep the behaviour, and the interface document says so.
+- The 800 MHz layouts' drop on VDD is 2.84% against 3%, at the free pool's
+  macros. The grade's grid change there was not carried to them, since their
+  layouts stay as released.
 - The patch search is a heuristic whose every edit is proved. Nothing shows
   that its 144 cells are the least patch, and six of its edits copy a
   register's new logic whole.
