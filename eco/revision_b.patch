@@ -65,8 +65,8 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 +  record_t            incoming;
 +  record_t            head;
 +  logic               head_valid;
-+  record_t            records      [RECORDS];
-+  record_t            records_next [RECORDS];
++  record_t [RECORDS-1:0] records;
++  record_t [RECORDS-1:0] records_next;
 +  logic [RECORDS-1:0] filled;
 +  logic [RECORDS-1:0] filled_next;
 +  logic [WAITING-1:0] asked;                 // context read issued, response still to come
@@ -83,7 +83,7 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
  
    logic             entry_ready;
    logic             committed;
-@@ -116,83 +123,106 @@
+@@ -116,84 +123,111 @@
    end
  
    // RECORD QUEUE
@@ -246,11 +246,16 @@ diff -ruN a/rtl/nto_builder.sv b/rtl/nto_builder.sv
 +      .gated_clk   (record_clk[i])
 +    );
 +
++    record_t held;
++
 +    always_ff @(posedge record_clk[i]) begin
-+      records[i] <= records_next[i];
++      held <= records_next[i];
      end
++
++    assign records[i] = held;
    end
  
+   // ENTRY
 diff -ruN a/rtl/nto_config.sv b/rtl/nto_config.sv
 --- a/rtl/nto_config.sv
 +++ b/rtl/nto_config.sv
