@@ -21,32 +21,32 @@ appledore_nto,synth_cells,35146
 appledore_nto,timed_endpoints,51456
 appledore_nto,wire_length_um,524678
 appledore_nto_900,bench_capsule_cycles,2400
-appledore_nto_900,bench_capsules,519
+appledore_nto_900,bench_capsules,580
 appledore_nto_900,bench_completion_cycles,2400
 appledore_nto_900,bench_completion_wr_latency,6
-appledore_nto_900,bench_completions,509
-appledore_nto_900,bench_mixed_capsules,499
-appledore_nto_900,bench_mixed_completions,397
+appledore_nto_900,bench_completions,576
+appledore_nto_900,bench_mixed_capsules,500
+appledore_nto_900,bench_mixed_completions,402
 appledore_nto_900,bench_mixed_cycles,3000
-appledore_nto_900,bench_mixed_refusals,102
+appledore_nto_900,bench_mixed_refusals,97
 appledore_nto_900,bench_read_entry_latency,5
 appledore_nto_900,bench_read_request_latency,3
 appledore_nto_900,bench_refusal_latency,3
-appledore_nto_900,capsule_interval,4.62428
-appledore_nto_900,cell_area_um2,6430.84
-appledore_nto_900,completion_interval,4.71513
+appledore_nto_900,capsule_interval,4.13793
+appledore_nto_900,cell_area_um2,6656.13
+appledore_nto_900,completion_interval,4.16667
 appledore_nto_900,core_area_um2,43588.7
 appledore_nto_900,die_area_um2,44520.4
-appledore_nto_900,excepted_endpoints,656
+appledore_nto_900,excepted_endpoints,662
 appledore_nto_900,exceptions,8
-appledore_nto_900,hold_slack_ns,0.006047
+appledore_nto_900,hold_slack_ns,0.009998
 appledore_nto_900,max_delays_ns,17.9165
 appledore_nto_900,period_ns,1.111
-appledore_nto_900,power_mw,130.874
-appledore_nto_900,setup_slack_ns,0.02264
-appledore_nto_900,synth_cells,35863
+appledore_nto_900,power_mw,131.322
+appledore_nto_900,setup_slack_ns,0.035428
+appledore_nto_900,synth_cells,36723
 appledore_nto_900,timed_endpoints,51461
-appledore_nto_900,wire_length_um,530893
+appledore_nto_900,wire_length_um,532293
 appledore_nto_eco,bench_capsule_cycles,2400
 appledore_nto_eco,bench_capsules,536
 appledore_nto_eco,bench_completion_cycles,2400
