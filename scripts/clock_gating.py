@@ -35,9 +35,11 @@ REASONS = [
      "the event pulses load every cycle, and resume_state is a state machine. The done_lid, done_slot and "
      "done_error fields have enables but hold only 17 bits."),
     ("u_builder",
-     "committed committed_sq head_valid read_issued release_slot release_valid release_write second_valid",
+     "asked committed committed_sq filled head_valid read_issued release_slot release_valid release_write "
+     "second_valid",
      "head_valid, second_valid and release_valid load every cycle, and read_issued and committed are handshake "
-     "flags. committed_sq, release_slot and release_write have enables but hold only 14 bits."),
+     "flags. committed_sq, release_slot and release_write have enables but hold only 14 bits. In revision B "
+     "the record flags filled and asked (5 bits) take that cycle's arrivals, departures and reads every cycle."),
     ("u_capsule_buf",
      "free_count free_map free_slot slot_free slot_free_two table_valid write_count write_slot_free",
      "free_map, the free and write counts and the slot flags are recomputed every cycle, because one cycle "
