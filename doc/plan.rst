@@ -521,7 +521,8 @@ used 1,321 SLVT and 5,576 LVT cells of 35,879 (276 and 4,792 of 35,162 at
 against the limit of 28%, and 4,212 LVT (8.5%) (R15). The frozen layout has
 605 SLVT (1.3%) and 1,856 LVT of 47,312 cells (R13). Hold repair at FF did
 not grow: the grade has 4,041 hold buffers against the frozen layout's
-4,100, and its hold slack at FF is +6.0 ps (R15).
+4,100, and its hold slack at FF is +6.0 ps (R15). Revision B's grade has
+3.2% SLVT of 51,464 cells and +10.0 ps of hold at FF (R19).
 
 Grid
 ~~~~

@@ -3,7 +3,7 @@ R19: the grade on revision B signed off, and its figures recorded
 
 The grade was built from revision B's sources with C3's grid (R18) to GDS,
 compared with the frozen layout, and signed off with ``-j 8`` at commit
-d019703. That run passed 28 checks and failed one:
+2a1737f. That run passed 28 checks and failed one:
 
 ::
 
@@ -23,10 +23,72 @@ figures, the RTL check and the drop, with ``--record``:
 
 ::
 
-    {{R19B}}
+    PASS  lock, size, design, bench, equiv, placement, slack, power, rtl,
+          routing, ir, exceptions, goals
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL appledore_nto_900 (not signed off): 13 passed
 
 Every other check of the grade passed in the first run, on a layout that
 differs only in the builder's register names. The release run R20 ran them
 all on the rebuilt layout.
 
-{{R19FIG}}
+A third call with ``--only constrained --record`` wrote the count of timed
+endpoints, which the partial run had left at R15's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R15, delivered RTL)
+     - Release 1.3 (R19, revision B)
+   * - Setup slack at SS
+     - +22.6 ps
+     - +35.4 ps
+   * - Hold slack at FF
+     - +6.0 ps
+     - +10.0 ps
+   * - Clock skew, port skew
+     - 40 ps, 26 ps
+     - 28 ps, 17 ps (first run)
+   * - Drop, VDD and VSS
+     - 2.997%, 2.15%
+     - 1.39%, 1.23%
+   * - Power at the workload (macros)
+     - 130.9 mW (125.6 mW)
+     - 131.3 mW (125.6 mW)
+   * - Cells, synthesis and placed
+     - 35,863, 49,691
+     - 36,723, 51,464
+   * - SLVT share (``scripts/check_vt.py``)
+     - 2.9%
+     - 3.2%
+   * - Routed utilization (``scripts/check_floorplan.py``)
+     - 53.0%
+     - 53.6%
+   * - Workload: capsules, completions in 2,400 cycles
+     - 519, 509
+     - 580, 576
+   * - ``late_mixed``: capsules in 3,000 cycles
+     - 499 (498 in the coverage build)
+     - 500
+   * - Coverage, lines and branches
+     - not measured
+     - 99.6%, 99.4% (first run)
+   * - Mutants, all and control
+     - not judged
+     - 28 of 30, 19 of 20 (first run)
+
+The workload took 580 capsules in its 2,400 cycles where release 1.2's grade
+took 519; the run measured it, and its cause was not studied. The project's own scripts on the rebuilt layout: scan
+shift through 12 chains of 9,241 flops, pass; clock gating 6,971 of 9,245
+flops (75.4%), which first failed on the builder's two new flag registers
+without a listed reason and passed once the reason was added (commit
+97fca0f); SLVT 3.2% of 51,464 cells, pass; floorplan check, 0 faults; the
+four-state check at 1.111 ns, pass for both runs.
+
+The first run's mutant draw left three survivors: the queue-pair
+pipeline's unreachable capsule forward (as in the frozen design), a bit of
+the free pool's fill row counter stuck at 0 during the fill, and the
+work-request FIFO's SRAM enable stuck at 1. The node's held write data, which
+survived an earlier draw, is now caught by the ring reset test (bench patch,
+commit d95cbe8).

@@ -25,28 +25,21 @@ each macro named, from its routed layout of run R19.
 
 ## Release 1.3
 
-Release 1.3 is commit `{{REL}}`. It signs off the 900 MHz grade,
-`appledore_nto_900`, on revision B of the RTL, beside the 800 MHz frozen
-design and its late change, which stay as they were in release 1.1. The
-grade of release 1.2 missed two runs of the locked bench. Run R17 measured
-both: a queue-pair write spent two of every ten ring cycles of each access in
-the ring node itself, and capsule intake waited for a builder record while a
-run of resumed writes held both records. Revision B (doc/plan.rst,
-"Revision B"; doc/interface.rst, "Revision B") is a patch on the late change's
-sources, with its review (doc/design_review.rst, B1 to B7) and a bench patch
-of its own, and the grade is synthesized afresh from it at 1.111 ns in the
-same slot. Its grid leaves the M8 straps out over the free pool's two macros,
-which lowered the drop from 2.997% to 1.39% on VDD (R18).
-
-One `make signoff` in a fresh clone of that commit, with an empty build
-folder and an empty HOME, rebuilt all three layouts from the committed files
-to GDS, signed off each, ran every script of the project on each, drew the
-pictures and built the hand-off views of the delivered layout and of the
-grade in {{TIME}} (run R20, runs/r20_release.rst). It ended with
-
-{{VERDICTS}}
-
-{{RELNOTES}}
+Release 1.3 signs off the 900 MHz grade, `appledore_nto_900`, on revision B
+of the RTL, beside the 800 MHz frozen design and its late change, which stay
+as they were in release 1.1. The grade of release 1.2 missed two runs of the
+locked bench. Run R17 measured both: a queue-pair write spent two of every
+ten ring cycles of each access in the ring node itself, and capsule intake
+waited for a builder record while a run of resumed writes held both records.
+Revision B (doc/plan.rst, "Revision B"; doc/interface.rst, "Revision B") is a
+patch on the late change's sources, with its review (doc/design_review.rst,
+B1 to B7) and a bench patch of its own, and the grade is synthesized afresh
+from it at 1.111 ns in the same slot. Its grid leaves the M8 straps out over
+the free pool's two macros, which lowered the drop from 2.997% to 1.39% on
+VDD (R18). Its sign-off figures are R19's. The release run, R20, is one
+`make signoff` of the release commit from a fresh clone, with an empty build
+folder and an empty HOME; its record names the commit and gives the three
+verdict lines.
 
 Release 1.2 is commit `1de7ae7` (run R16), release 1.1 commit `50998ea`
 (run R13), and release 1.0 commit `2b2723c` (run R11). Release 1.1 changed
@@ -57,36 +50,41 @@ removed, where 1.0 added 1,754 and removed 1,310
 ## Targets and results
 
 The 800 MHz figures come from run R16 on commit `1de7ae7`, and equal those of
-R13. The late change is built on the frozen layout of the same run. The
-grade's figures come from the same run, and equal those of R15.
+R13; their layouts are unchanged since (runs/r18_grade_revision_b.rst). The
+grade's figures come from run R19 on commit `b8b2e46`. Its skew, coverage and
+mutant figures, and its DRC, LVS and gate-level runs, come from R19's first
+run on commit `2a1737f`, whose layout differs only in the builder's register
+names (runs/r19_grade_signoff.rst).
 
 | Target | Specification | Frozen design | Late change (ECO) | 900 MHz grade | Source |
 |---|---|---|---|---|---|
-| Core clock, setup | 1.25 ns at SS (grade: 1.111 ns), 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | +22.6 ps | sign-off |
-| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | +6.0 ps (FF) | sign-off |
-| Clock skew, port skew | sign-off's bars | 36 ps, 20 ps | 36 ps, 20 ps | 40 ps, 26 ps | sign-off |
-| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | 4.62 (519 in 2,400) | bench `workload` |
-| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | 4.72 (509 in 2,400) | bench `workload` |
+| Core clock, setup | 1.25 ns at SS (grade: 1.111 ns), 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | +35.4 ps | sign-off |
+| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | +10.0 ps (FF) | sign-off |
+| Clock skew, port skew | sign-off's bars | 36 ps, 20 ps | 36 ps, 20 ps | 28 ps, 17 ps | sign-off |
+| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | 4.14 (580 in 2,400) | bench `workload` |
+| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | 4.17 (576 in 2,400) | bench `workload` |
 | Read capsule to entry | at most 7 cycles | 5 | 5 | 5 | bench `latency` |
 | Completion to first work request | at most 7 cycles | 6 | 6 | 6 | bench `latency` |
-| Immediate refusal | a response instead of a submission | | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | 3 cycles, 102 of 499 refused | bench `late_*` |
-| Bench runs | all pass | all | all | all but `qp_state,late_disable`, and `latency,late_mixed` in the coverage build | sign-off bench, coverage |
-| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | 49,691 placed | sign-off |
-| SLVT share | at most 28% of cells | 1.3% | 1.3% | 2.9% | `scripts/check_vt.py` |
-| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | 53.0% routed, same outline | `scripts/check_floorplan.py` |
+| Immediate refusal | a response instead of a submission | | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | 3 cycles, 97 of 500 refused | bench `late_*` |
+| Bench runs | all pass | all | all | all, with revision B's four tests | sign-off bench, coverage |
+| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | 51,464 placed | sign-off |
+| SLVT share | at most 28% of cells | 1.3% | 1.3% | 3.2% | `scripts/check_vt.py` |
+| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | 53.6% routed, same outline | `scripts/check_floorplan.py` |
 | Outline, pins, macros | unchanged by the ECO and in the grade | | unchanged | unchanged, 1,630 pins in the same order, 16 macros in place | `scripts/compare_frozen.py`, sign-off frozen |
 | Moved instances | at most 3% (ECO) | | 0 of 54,943 (164 added, 85 removed, none resized) | not judged: every cell is new | `scripts/compare_frozen.py`, sign-off goals |
 | Layers | signals M1 to M7, power M8 and M9 | held | held | held | sign-off routing, floorplan check |
 | Keep-out | 20 x 35 um at 40% and 55%, 3 um halo, no M1 to M4 | held | held | held | floorplan check |
-| Static IR drop | 3% per rail, 5 mW per macro | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | 2.997% VDD, 2.15% VSS | sign-off |
-| Power at the workload | | 127.1 mW | 125.4 mW | 130.9 mW | sign-off |
+| Static IR drop | 3% per rail, 5 mW per macro | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | 1.39% VDD, 1.23% VSS | sign-off |
+| Power at the workload | | 127.1 mW | 125.4 mW | 131.3 mW | sign-off |
 | DRC, LVS, router | no error | 0 deck markers beyond a stock block's, LVS clean, 0 router markers | the same | the same | sign-off |
-| Equivalence | the netlist proved against its RTL | proved | proved against the patched RTL, before layout and at sign-off | proved against the patched RTL | sign-off equiv |
-| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | 8,916 flops | `scripts/scan_shift.py` |
-| Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | 6,648 of 8,920 (74.5%) | `scripts/clock_gating.py` |
-| Four-state reset check | latency and core reset from unknown state | pass | not run at 1.25 ns; its sources pass at 1.111 ns (grade) | pass at 1.111 ns, patched sources | `scripts/four_state_check.sh` |
-| Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | not measured: a run of the coverage build fails | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | not judged: a run fails with no mutant on | sign-off |
+| Equivalence | the netlist proved against its RTL | proved | proved against the patched RTL, before layout and at sign-off | proved against revision B's RTL | sign-off equiv |
+| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | 9,241 flops | `scripts/scan_shift.py` |
+| Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | 6,971 of 9,245 (75.4%) | `scripts/clock_gating.py` |
+| Four-state reset check | latency and core reset from unknown state | pass | not run at 1.25 ns; its sources pass at 1.111 ns (grade) | pass at 1.111 ns, revision B | `scripts/four_state_check.sh` |
+| Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | 99.6%, 99.4% | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off |
+| Register access over the ring | | not run; the same ring node as the late change | header to last response word: 8 ring cycles (9 for `QP_COMMAND`) | 6 (7) | bench `revb_ring_time` (R17) |
+| Capsule rate with READ completions returning together | one capsule every 6 cycles | not run; the same builder as the late change | 245 of 300 taken (missed) | 300 of 300 | bench `revb_builder` (R17) |
 
 The grade's port budgets are the 800 MHz ones in ns (transport 0.5 ns, queue
 engine 0.625 ns, ring 5 ns), now 45% and 56% of its period.
@@ -152,7 +150,7 @@ Closed:
   (R13, and again in R16), and the hand-off views of the delivered layout.
 - The 900 MHz grade on revision B: the measurements of its two misses (R17),
   the revision's specification, plan, review (B1 to B7), RTL patch and bench
-  patch, the grid change at the free pool (R18), and its sign-off ({{GRADE_STATUS}}).
+  patch, the grid change at the free pool (R18), and its sign-off (R19, R20).
 
 Open, and weak points:
 
@@ -194,9 +192,9 @@ python-sat for the late change's patch search), and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench, its coverage and mutants under sign-off, the model's tests, the four-state reset check, the flow through global placement with its checks, equivalence, the early sign-off run, the unit benches and the bench's own assertions, and the 900 MHz grade through placement with its checks, equivalence and early sign-off run |
+| `make ci` | the test command: the bench, its coverage and mutants under sign-off, the model's tests, the four-state reset check, the flow through global placement with its checks, equivalence, the early sign-off run, the unit benches and the bench's own assertions, and the 900 MHz grade's bench, coverage and mutants with revision B's bench patch, its flow through placement with its checks, equivalence and early sign-off run |
 | `make signoff` | all three designs from a clean checkout to GDS, their sign-off runs, the project's own checks on each, the pictures, and the hand-off views of the delivered layout and of the 900 MHz grade |
-| `make grade-flow` | any stage of the 900 MHz grade (`GRADE_GOAL=`, default gds) into build/g900 |
+| `make grade-flow` | any stage of the 900 MHz grade (`GRADE_GOAL=`, default gds) into build/g900, from revision B's sources in build/g900/src |
 | `make grade-signoff` | the grade to GDS, its comparison with the frozen layout, its sign-off and the project's own checks |
 | `make grade-views` | the grade's hand-off views and their checks, also against the delivered layout |
 | `make grade-ci` | the grade's placed checks, equivalence and early sign-off run, as CI runs them |
@@ -214,6 +212,7 @@ python-sat for the late change's patch search), and rumur for `make model`.
 | `make unit` | the unit benches |
 | `make model` | the Murphi models (outside CI) |
 | `scripts/run_bench.sh` | the testbench in Verilator |
+| `scripts/run_probe.sh` | the capsule intake and register access probes on two source trees, with their readers (R17) |
 
 Build products go to build/, which may be a link to a cache folder.
 
@@ -222,7 +221,7 @@ Build products go to build/, which may be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | rtl/ | the frozen RTL, one module per file, listed in rtl/files.f |
-| eco/ | the late change as patches to the frozen sources, bench and model |
+| eco/ | the late change as patches to the frozen sources, bench and model, and revision B of the 900 MHz grade as two patches on top |
 | tb/ | the testbench, the unit benches, the macro models and two cell models for simulation |
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | the constraints by mode, and the grade's functional period |
@@ -232,3 +231,4 @@ Build products go to build/, which may be a link to a cache folder.
 | doc/ | the plan, the interface, the integration notes and the review |
 | runs/ | the run records |
 | scripts/ | the project's own checks |
+| tests/ | the model's tests, the scan shift bench and the two probes of run R17 |
