@@ -45,7 +45,7 @@ appledore_nto_900,period_ns,1.111
 appledore_nto_900,power_mw,131.322
 appledore_nto_900,setup_slack_ns,0.035428
 appledore_nto_900,synth_cells,36723
-appledore_nto_900,timed_endpoints,51461
+appledore_nto_900,timed_endpoints,53089
 appledore_nto_900,wire_length_um,532293
 appledore_nto_eco,bench_capsule_cycles,2400
 appledore_nto_eco,bench_capsules,536
