@@ -86,9 +86,19 @@ without a listed reason and passed once the reason was added (commit
 97fca0f); SLVT 3.2% of 51,464 cells, pass; floorplan check, 0 faults; the
 four-state check at 1.111 ns, pass for both runs.
 
-The first run's mutant draw left three survivors: the queue-pair
-pipeline's unreachable capsule forward (as in the frozen design), a bit of
-the free pool's fill row counter stuck at 0 during the fill, and the
-work-request FIFO's SRAM enable stuck at 1. The node's held write data, which
+The first run's mutant draw left three survivors, and none can change an
+output. The queue-pair pipeline's capsule forward is unreachable, as in the
+frozen design, and a bench assertion holds its premise. The free pool's fill
+row counter, bit 1 stuck at 0 on the mux input that holds the counter while
+the pool is not filling: the counter is 0 whenever that input is used, and
+every read of it is gated by the fill. The work-request FIFO's SRAM enable
+stuck at 1 adds reads only in idle cycles, whose data the FIFO never takes.
+Sign-off could not try them for equivalence (the design has a cell its
+prover cannot model). Both were proved outside the project: the first by
+k-induction of "filling or fill_row is 0" on the pool, the second by an
+equivalence proof of the FIFO with and without the mutant, each seen to fail
+on a real fault; and each ran four million random cycles beside the
+original with no output mismatch. The proofs are not part of the project,
+and no bench test was written, since none could fail on either mutant. The node's held write data, which
 survived an earlier draw, is now caught by the ring reset test (bench patch,
 commit d95cbe8).
