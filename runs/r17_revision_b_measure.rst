@@ -227,3 +227,43 @@ credit kept for capsule intake. With it both runs pass in both builds at
 1.25, 1.111 and 1.0 ns (tables above), and every run of the locked bench
 passes at those periods in the plain build. The write now takes 24 ring
 cycles, 75% of the burst at 1.111 ns and 80% at 1.0 ns.
+
+The released revision B
+-----------------------
+
+Revision B changed after these figures: its review added the request's
+epoch and took the third record's read logic out (review rows B1 and B6),
+and the records became separate registers (R19). On the sources of the
+release, commit f5edeca, we ran both probes again with
+``scripts/run_probe.sh build/g900/src build/g900/src build/probe/revision_b``,
+and the grade's whole bench in the plain build with
+``scripts/run_bench.sh -r build/g900/rtl.f -b build/g900/tb.f -d build/g900/design.json -p P``.
+These are simulations, not layouts or sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.25 ns
+     - 1.111 ns
+     - 1.0 ns
+   * - all twelve runs of the grade's bench, plain build
+     - pass (35.7 s)
+     - pass (33.8 s)
+     - pass (35.5 s)
+   * - ``late_mixed``, plain and coverage builds
+     - 500 and 500, no port cycle held
+     - 500 and 500, none held
+     - 500 and 500, none held
+   * - ``revb_builder``, both builds
+     - 300 of 300
+     - 300 of 300
+     - 300 of 300
+   * - queue-pair write (plain build)
+     - 24 ring cycles, 70 of 96 capsules
+     - 24 ring cycles, 79 of 96
+     - 23 to 24 ring cycles, 82 to 87 of 96
+
+The three bench calls ran side by side with the release run R20 on the same
+machine, so their times are long; sign-off's own bench check times the runs
+alone.

@@ -1,14 +1,22 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_bench.sh [-r RTL_LIST] [-s zeros|ones|random] [-j JOBS] [TEST ...]
+# Usage: scripts/run_bench.sh [-r RTL_LIST] [-b BENCH_LIST] [-d DESIGN] [-p PERIOD] [-o OUT] [-s zeros|ones|random] [-j JOBS] [TEST ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 RTL_LIST=rtl/files.f
+BENCH_LIST=tb/files.f
+DESIGN=design.json
+PERIOD=1.25
+OUT=
 START=zeros
 JOBS=4
-while getopts "r:s:j:" option; do
+while getopts "r:b:d:p:o:s:j:" option; do
   case "$option" in
     r) RTL_LIST=$OPTARG ;;
+    b) BENCH_LIST=$OPTARG ;;
+    d) DESIGN=$OPTARG ;;
+    p) PERIOD=$OPTARG ;;
+    o) OUT=$OPTARG ;;
     s) START=$OPTARG ;;
     j) JOBS=$OPTARG ;;
     *) exit 2 ;;
@@ -19,10 +27,10 @@ shift $((OPTIND - 1))
 # Every run that the design file lists, unless some are named.
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
-  mapfile -t TESTS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t TESTS < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("'"$DESIGN"'"))["bench"]["plusargs"]))')
 fi
 
-BUILD=build/bench/verilator-$START
+BUILD=${OUT:-build/bench/verilator-$START}
 mkdir -p "$BUILD"
 
 # BUILD
@@ -40,14 +48,14 @@ case "$START" in
 esac
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   "${X_OPTIONS[@]}" --top-module appledore_nto_tb -Mdir "$BUILD/obj" -j "$JOBS" \
-  -f "$RTL_LIST" -f tb/files.f > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
+  -f "$RTL_LIST" -f "$BENCH_LIST" > "$BUILD/build.log" 2>&1 || { tail -30 "$BUILD/build.log"; exit 1; }
 
 # RUNS
 failed=0
 total_start=$(date +%s.%N)
 for test in "${TESTS[@]}"; do
   start=$(date +%s.%N)
-  "$BUILD/obj/Vappledore_nto_tb" +test="$test" "${RUN_OPTIONS[@]}" +period_ns=1.25 > "$BUILD/$test.log" 2>&1 || true
+  "$BUILD/obj/Vappledore_nto_tb" +test="$test" "${RUN_OPTIONS[@]}" +period_ns="$PERIOD" > "$BUILD/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$BUILD/$test.log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$BUILD/$test.log"; then
