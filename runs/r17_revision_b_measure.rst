@@ -234,7 +234,7 @@ The released revision B
 Revision B changed after these figures: its review added the request's
 epoch and took the third record's read logic out (review rows B1 and B6),
 and the records became separate registers (R19). On the sources of the
-release, commit f5edeca, we ran both probes again with
+release commit 20c7c35, which later commits leave as they are, we ran both probes again with
 ``scripts/run_probe.sh build/g900/src build/g900/src build/probe/revision_b``,
 and the grade's whole bench in the plain build with
 ``scripts/run_bench.sh -r build/g900/rtl.f -b build/g900/tb.f -d build/g900/design.json -p P``.
