@@ -227,6 +227,14 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 200
      - 0
      - not read
+   * - R19, the grade on revision B signed off (first run: all but the RTL check; second: recorded figures)
+     - GDS, sign-off; SIGNOFF FAIL on the RTL check, then PARTIAL with figures recorded
+     - +35.4 ps
+     - 0
+     - +10.0 ps
+     - 106
+     - 0
+     - 6,656 um2
 
 The last release row is the release that the README reports, the frozen design
 first, the late change second and the 900 MHz grade third. Its figures are in
