@@ -790,10 +790,10 @@ Revision B
 ----------
 
 Revision B is the delivered design (the frozen RTL with the late change)
-with two changes of timing, made for the 900 MHz grade. What is seen at the
-ports and registers is unchanged except for the times in this section, and
-every rule of this document holds for it. The 800 MHz layouts keep the
-delivered RTL.
+with two changes of timing, made for the 900 MHz grade, and the core's
+refusal of a register request cut by a core reset. What is seen at the ports
+and registers is otherwise unchanged, and every rule of this document holds
+for it. The 800 MHz layouts keep the delivered RTL.
 
 Register access time
 ~~~~~~~~~~~~~~~~~~~~
