@@ -183,8 +183,8 @@ The grade differs from the 800 MHz block in what the DPU sees in three ways.
      - 3, one always left to capsule intake
    * - Placed cells
      - 47,391 (late change, R13)
-     - 51,674 (R19), 1,983 more than release 1.2's grade; synthesis gave
-       1,425 more for revision B, most for the builder's third record
+     - 51,464 (R19), 1,773 more than release 1.2's grade; synthesis gave
+       860 more for revision B, most for the builder's third record
 
 The ring protocol, the registers and every rule of the interface document are
 the same, so the fabric's software needs no change. It may see responses two
