@@ -8,11 +8,11 @@ with an RDMA WRITE and a response SEND when the entry completes. It is one flat
 ASAP7 block at 800 MHz with 16 SRAM macros and 128 local submission queues. The
 delivered layout carries one late change, made as an ECO on the signed-off
 layout: a capsule whose transfer would overrun its slot, or whose queue pair is
-disabled, is refused at once. A 900 MHz grade fits the same slot: the same outline, pins and pin order, with
-the core clock at 1.111 ns. It carries revision B of the RTL, which shortens
-each register access over the ring by two ring cycles and gives the builder a
-third record, so that a run of returning RDMA READs no longer holds capsule
-intake.
+disabled, is refused at once. A 900 MHz grade fits the same slot: the same
+outline, pins and pin order, with the core clock at 1.111 ns. It carries
+revision B of the RTL, which shortens each register access over the ring by
+two ring cycles and gives the builder a third record, so that a run of
+returning RDMA READs no longer holds capsule intake.
 
 ![Floorplan: macros by unit, the monitor keep-out and the placed cells](doc/floorplan.png)
 
@@ -51,10 +51,10 @@ removed, where 1.0 added 1,754 and removed 1,310
 
 The 800 MHz figures come from run R16 on commit `1de7ae7`, and equal those of
 R13; their layouts are unchanged since (runs/r18_grade_revision_b.rst). The
-grade's figures come from run R19 on commit `b8b2e46`. Its skew, coverage and
-mutant figures, and its DRC, LVS and gate-level runs, come from R19's first
-run on commit `2a1737f`, whose layout differs only in the builder's register
-names (runs/r19_grade_signoff.rst).
+grade's figures come from run R19 on the sources of commit `0dce402`. Its
+skew, coverage and mutant figures, and its DRC, LVS and gate-level runs, come
+from R19's first run on the sources of commit `2a1737f`, whose layout differs
+only in the builder's register names (runs/r19_grade_signoff.rst).
 
 | Target | Specification | Frozen design | Late change (ECO) | 900 MHz grade | Source |
 |---|---|---|---|---|---|
