@@ -497,11 +497,13 @@ grade-signoff: grade-src grade-four-state
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # The grade's views, and its abstract and pin table against the delivered 800 MHz layout, so that the
-# grade fits the same slot.
+# grade fits the same slot. The DPU's straps land on the block's M9 straps, so only those are held to the
+# delivered layout: the grade has no M8 straps over the free pool (run R18), under the abstract's full M8
+# obstruction.
 grade-views: grade-src
 	$(GRADE_MAKE) views VIEWS_FROM=$(GRADE_BUILD)/final VIEWS_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
 	  VIEWS_OUT=$(GRADE_BUILD)/views VIEWS_FUNC=func_900
-	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def \
+	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def --compared-straps M9 \
 	  > $(GRADE_BUILD)/views/check/slot_lef.txt || { cat $(GRADE_BUILD)/views/check/slot_lef.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_lef.txt
 	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(ECO_LAYOUT)/final.def \

@@ -287,6 +287,8 @@ def check_lef(args):
             lef_area, def_area = area(shapes.get(layer, [])), area(design.straps.get((net, layer), []))
             print(f"{net} {layer}: {len(shapes.get(layer, []))} straps in the LEF, "
                   f"{len(design.straps.get((net, layer), []))} in the DEF, {lef_area:.1f} and {def_area:.1f} um2")
+            if layer not in args.compared_straps:
+                continue
             if not def_area or sorted(shapes.get(layer, [])) != sorted(design.straps[(net, layer)]):
                 failures.append(f"{net} straps on {layer} differ from the DEF")
         if set(shapes) != set(args.power_layers):
@@ -501,6 +503,8 @@ def main():
                          help="signal pin layer on the west, east, north and south edges")
     command.add_argument("--supplies", nargs="+", default=["VDD", "VSS"])
     command.add_argument("--power-layers", nargs="+", default=["M8", "M9"])
+    command.add_argument("--compared-straps", nargs="+", default=["M8", "M9"],
+                         help="power layers whose straps must equal the DEF's; the others are listed only")
     command.add_argument("--obstruction-layers", nargs="+", default=[f"M{n}" for n in range(1, 9)])
     command.add_argument("--keepout-layers", nargs="+", default=["M1", "M2", "M3", "M4"])
 
