@@ -148,8 +148,10 @@ the delivered 800 MHz layout as well.
      - Against the 800 MHz views
    * - Abstract LEF
      - The same outline, the same signal pins on the same layers and
-       rectangles, the same supply straps and the same keep-out opening.
-       Checked against the 800 MHz layout's DEF (R20)
+       rectangles, the same M9 supply straps and the same keep-out opening.
+       It lacks 5 VDD and 6 VSS M8 straps over the free pool (R18), which
+       lie under the full M8 obstruction. Checked against the 800 MHz
+       layout's DEF (R20)
    * - Pin order
      - The same file, and every pin in the same place. Checked against the
        800 MHz layout's DEF (R20)
@@ -192,9 +194,9 @@ ring cycles sooner.
 
 To take the faster grade, the DPU
 
-- runs ``clk`` at 1.111 ns and swaps the block's Liberty, netlist, SPEF, GDS
-  and functional SDC for the grade's, and keeps the abstract, the pin order
-  and the slot;
+- runs ``clk`` at 1.111 ns and swaps the block's Liberty, netlist, SPEF, GDS,
+  functional SDC and abstract for the grade's, and keeps the pin order and
+  the slot;
 - keeps its own side of each port path as at 800 MHz, since the block's port
   budgets (transport 500 ps, queue engine 625 ps, ring 5 ns) are unchanged in
   ns and the block meets its shorter share of each;

@@ -235,6 +235,14 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 106
      - 0
      - 6,656 um2
+   * - R20, release 1.3, make signoff of all three designs from a fresh clone
+     - three GDS, three sign-off runs, own scripts, views; SIGNOFF PASS three times; stopped at the grade's slot comparison
+     - +100.0 ps, +62.2 ps, +35.4 ps
+     - 0
+     - +5.8 ps, +5.8 ps, +10.0 ps
+     - 123, incremental, 106
+     - 0
+     - 6,248 um2, 6,254 um2, 6,656 um2
 
 The last release row is the release that the README reports, the frozen design
 first, the late change second and the 900 MHz grade third. Its figures are in

@@ -36,10 +36,34 @@ patch on the late change's sources, with its review (doc/design_review.rst,
 B1 to B7) and a bench patch of its own, and the grade is synthesized afresh
 from it at 1.111 ns in the same slot. Its grid leaves the M8 straps out over
 the free pool's two macros, which lowered the drop from 2.997% to 1.39% on
-VDD (R18). Its sign-off figures are R19's. The release run, R20, is one
-`make signoff` of the release commit from a fresh clone, with an empty build
-folder and an empty HOME; its record names the commit and gives the three
-verdict lines.
+VDD (R18).
+
+Release 1.3 is commit `20c7c35`. One `make signoff` in a fresh clone of it,
+with an empty build folder and an empty HOME, rebuilt all three layouts from
+the committed files to GDS, signed off each, ran every script of the project
+on each, drew the pictures and built the hand-off views of the delivered
+layout and of the grade in 157 min 59 s (run R20, runs/r20_release.rst).
+Its three sign-off runs ended with
+
+    SIGNOFF PASS appledore_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own script passed as well, but the run ended with exit status 2 at its
+last command. The comparison of the grade's abstract with the delivered
+layout found the M8 supply straps that the grade leaves out over the free
+pool (R18), which lie under the abstract's full M8 obstruction where no
+top-level wire reaches. Commit `f785e5a` holds only the M9 straps, where the
+DPU lands, to the delivered layout; with it the comparison and the pin-table
+comparison that the stop had left out passed on R20's build. No whole
+`make signoff` of that commit was run. The design is signed off at all three
+levels on R20; the grade's slot comparison rests on that later check.
+
+The `lock` check compared the clone's limits with the locked copy beside its
+folder. In a checkout that stands alone, `lock` has nothing to compare and is
+not applicable, so the same run ends with one check fewer passed at each
+level. Later commits change documents, run records, scripts/run_bench.sh
+(which `make signoff` does not run) and the slot comparison above.
 
 Release 1.2 is commit `1de7ae7` (run R16), release 1.1 commit `50998ea`
 (run R13), and release 1.0 commit `2b2723c` (run R11). Release 1.1 changed
@@ -49,12 +73,9 @@ removed, where 1.0 added 1,754 and removed 1,310
 
 ## Targets and results
 
-The 800 MHz figures come from run R16 on commit `1de7ae7`, and equal those of
-R13; their layouts are unchanged since (runs/r18_grade_revision_b.rst). The
-grade's figures come from run R19 on the sources of commit `0dce402`. Its
-skew, coverage and mutant figures, and its DRC, LVS and gate-level runs, come
-from R19's first run on the sources of commit `2a1737f`, whose layout differs
-only in the builder's register names (runs/r19_grade_signoff.rst).
+All figures come from run R20 on commit `20c7c35`, the release run. The
+800 MHz figures equal those of R16 and R13, and the grade's those of R19,
+whose routed DEF R20 rebuilt byte for byte.
 
 | Target | Specification | Frozen design | Late change (ECO) | 900 MHz grade | Source |
 |---|---|---|---|---|---|
@@ -82,7 +103,7 @@ only in the builder's register names (runs/r19_grade_signoff.rst).
 | Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | 6,971 of 9,245 (75.4%) | `scripts/clock_gating.py` |
 | Four-state reset check | latency and core reset from unknown state | pass | not run at 1.25 ns; its sources pass at 1.111 ns (grade) | pass at 1.111 ns, revision B | `scripts/four_state_check.sh` |
 | Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | 99.6%, 99.4% | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 | sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 | Register access over the ring | | not run; the same ring node as the late change | header to last response word: 8 ring cycles (9 for `QP_COMMAND`) | 6 (7) | bench `revb_ring_time` (R17) |
 | Capsule rate with READ completions returning together | one capsule every 6 cycles | not run; the same builder as the late change | 245 of 300 taken (missed) | 300 of 300 | bench `revb_builder` (R17) |
 
@@ -148,9 +169,10 @@ Closed:
   the patch built at the logic difference and proved before layout (R12).
 - Sign-off of both 800 MHz designs by one `make signoff` from a fresh clone
   (R13, and again in R16), and the hand-off views of the delivered layout.
-- The 900 MHz grade on revision B: the measurements of its two misses (R17),
-  the revision's specification, plan, review (B1 to B7), RTL patch and bench
-  patch, the grid change at the free pool (R18), and its sign-off (R19, R20).
+- The 900 MHz grade on revision B, signed off (SIGNOFF PASS, R20): the
+  measurements of its two misses (R17), the revision's specification, plan,
+  review (B1 to B7), RTL patch and bench patch, the grid change at the free
+  pool (R18), and its views, checked also against the delivered layout.
 
 Open, and weak points:
 
