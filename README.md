@@ -63,7 +63,10 @@ The `lock` check compared the clone's limits with the locked copy beside its
 folder. In a checkout that stands alone, `lock` has nothing to compare and is
 not applicable, so the same run ends with one check fewer passed at each
 level. Later commits change documents, run records, scripts/run_bench.sh
-(which `make signoff` does not run) and the slot comparison above.
+(which `make signoff` does not run) and the slot comparison above. `make ci`
+(.ci/run) on commit `b8b2e46`, whose code differs from the release only in
+one reason text of the clock-gating check, passed from a fresh clone with an
+empty HOME in 23 min 9 s, while another sign-off run shared the machine.
 
 Release 1.2 is commit `1de7ae7` (run R16), release 1.1 commit `50998ea`
 (run R13), and release 1.0 commit `2b2723c` (run R11). Release 1.1 changed
