@@ -54,10 +54,6 @@ proc macro_grid {name columns placement {low_straps 1}} {
   }
 }
 
-# Macros where the drop map asks for it take wider stacks, as wide as the maximum M7 width allows.
-if {[llength $wide_stack_macros]} {
-  macro_grid sram_wide [dict get $stack_columns wide] [list -instances $wide_stack_macros]
-}
 # An M8 strap blocks the stacks of the pins within about 2 um of it, so a small macro whose drop limits
 # takes stacks at every pin and no M8 straps.
 if {[llength $stack_only_macros]} {

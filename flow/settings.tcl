@@ -28,9 +28,7 @@ set strap_width      {M8 1.6 M9 0.96}
 set strap_pitch      {M8 12.0 M9 4.0}    ;# one VDD and one VSS strap in each pitch
 set strap_offset     {M8 3.0 M9 1.0}
 set stack_cut_pitch  0.114               ;# um, V6 needs 0.078 and V8 0.114 for the deck
-set stack_columns    {core 2 sram 4 wide 6} ;# cuts across a strap in a via stack, to leave M3 to M7 tracks; 6 is the
-                                         ;# most whose M7 pad stays within M7's maximum width of 0.64 um
-set wide_stack_macros {}               ;# macros that take the wide stacks
+set stack_columns    {core 2 sram 4}  ;# cuts across a strap in a via stack, to leave M3 to M7 tracks
 set stack_only_macros {}               ;# macros that take via stacks and no M8 straps
 
 # SCAN
