@@ -246,7 +246,8 @@ Revision B
 Revision B was reviewed against the requirements, the plan and the change
 alone, by reading and by simulation of worked cases outside the project, and
 its tests were written from the specification by someone who had not written
-the RTL. Rows B1 to B7 are the review's and the test writer's findings. The
+the RTL. Rows B1 to B7 are the review's and the test writer's findings, and
+row B8 came from the bench run that row B5 asked for (release 1.4). The
 review found no fault in the builder's record order, response routing or
 credits in about 1,300 simulated runs, nor in the ring node's passing of
 other frames and its response data.
@@ -304,8 +305,9 @@ other frames and its response data.
        same bound.
      - serious
      - The condition is w x (T + 16) at most 336, in the interface document
-       and the plan. No RTL change, as the slot count is the plan's.
-     - none in the bench; the review's simulation at T = 320 and 322
+       and the plan. No RTL change, as the slot count is the plan's. Row B8
+       corrects the condition again.
+     - ``revb_rate_edge``
    * - B6
      - The builder's read logic for its third record can never act: a
        resumed write takes a credit only while two are free, so it always
@@ -322,3 +324,20 @@ other frames and its response data.
      - The statement is gone. Resumed writes and their completions wait
        instead of capsules, which the specification now says.
      - ``revb_builder`` prints the longest wait
+   * - B8
+     - With CQEs returning at one every 6 cycles, the edge of row B5 is not
+       held. At T = 320 with every capsule a write, capsules wait up to 18
+       cycles and one or two are never taken within the window, in revision B
+       and in the late change alike (R21). A write's take can wait up to 2
+       cycles for a resumed write on admission's lane, its READ request up to
+       1 cycle for a response on ``tp_wr`` (2 behind a WRITE and SEND pair),
+       and its resumption for the lane and the builder. These add up to 4
+       cycles with every capsule a write and up to 8 at write shares from 1/4
+       to 9/10 (measured, not proved; the first two limits follow from the
+       RTL).
+     - serious
+     - The condition is w x (T + 24) at most 336 in the interface document and
+       the plan, with the measured allowances. No RTL change. The bench run
+       sits at the edge for every capsule a write, T = 316, and fails at
+       T = 317.
+     - ``revb_rate_edge``

@@ -695,11 +695,17 @@ Performance
 
 With one capsule and one CQE offered every 6 cycles, each stream is taken at
 that rate, as long as the transport's RDMA READ latency T in cycles and the
-share w of writes among capsules keep w x (T + 16) at or below 336 (56 slots
+share w of writes among capsules keep w x (T + 24) at or below 336 (56 slots
 for waiting writes, one capsule each 6 cycles). A write holds its slot for 16
 cycles beyond T: from its take to the READ request, and from the READ
-completion through the slot read, the builder and the entry's release. Without contention, the first beat
-of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
+completion through the slot read, the builder and the entry's release. While
+CQEs come back, the take can also wait for a resumed write on admission's
+lane, the READ request for a response on ``tp_wr``, and the resumption for
+the lane and the builder, which hold a slot up to 8 cycles longer (4 when
+every capsule is a write, so that w x (T + 20) at or below 336 then
+suffices). These allowances were measured, not proved.
+
+Without contention, the first beat of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
 handshake of the capsule's last beat, and the first work request of a CQE
 appears on ``tp_wr`` at most 7 cycles after the CQE's handshake.
 
@@ -880,6 +886,6 @@ as before.
 
 The performance statement above holds for revision B also when the READ
 completions of writes arrive back to back: with one capsule and one CQE
-offered every 6 cycles and w x (T + 16) at or below 336, capsule intake does
+offered every 6 cycles and w x (T + 24) at or below 336, capsule intake does
 not wait for a builder record. Resumed writes then wait in admission, and their
 READ completions on ``tp_wc``, instead.

@@ -10,8 +10,9 @@ diff -ruN a/design.json b/design.json
 +      "+test=core_reset,late_reset,revb_core_reset",
 +      "+test=ring_reset,late_ring_reset,revb_ring_reset",
        "+test=pool,late_lids",
-       "+test=slots,late_slots",
+-      "+test=slots,late_slots",
 -      "+test=stalls",
++      "+test=slots,late_slots,revb_rate_edge",
 +      "+test=stalls,revb_builder",
        "+test=qp_state,late_disable",
        "+test=errors,late_refusals,late_boundary",
@@ -46,7 +47,7 @@ diff -ruN a/tb/nto_bench_late.svh b/tb/nto_bench_late.svh
 diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 --- a/tb/nto_bench_revb.svh
 +++ b/tb/nto_bench_revb.svh
-@@ -0,0 +1,723 @@
+@@ -0,0 +1,951 @@
 +    // TIMED REGISTER ACCESS
 +
 +    // Ring cycles are counted from the one in which the request header is on ring_in.
@@ -481,6 +482,233 @@ diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 +      check_occupancies();
 +    endtask
 +
++    // CAPSULE RATE AT THE SLOT LIMIT
++
++    localparam int RATE_EDGE_ALLOWANCE = 4;            // d in w x (T + 16 + d) = 336, every capsule a write
++    localparam int RATE_EDGE_WAIT_LIMIT = 0;           // cycles that a capsule of the window may wait
++    localparam int RATE_EDGE_WARM_UP = 2;              // slot turns before the window
++    localparam int RATE_EDGE_TURNS = 3;                // slot turns in the window
++
++    // A slot can be taken again two cycles after its write's entry, so the entry comes T + 14
++    // cycles after the take when the slot is held for exactly T + 16.
++    localparam int RATE_EDGE_ENTRY_DELAY = 14;
++
++    // The CQEs come back 38 cycles after their entries rather than revb_builder's 40. With 40 no
++    // write is held the whole d cycles at T = 317, so the run would also pass one cycle beyond the edge.
++    localparam int RATE_EDGE_CQE_LATENCY = 38;
++
++    // Writes are spread evenly over the capsules, so a share of 50 alternates a read and a write.
++    function bit rate_edge_write(input int index, input int share);
++      return (index + 1) * share / 100 != index * share / 100;
++    endfunction
++
++    function string count_text(input int counts [int]);
++      string text;
++      text = "";
++      foreach (counts[value]) text = {text, $sformatf(" %0d:%0d", value, counts[value])};
++      return text == "" ? " none" : text;
++    endfunction
++
++    // Capsules are offered on a fixed schedule, whatever the port did with the one before, so a
++    // capsule held at the port delays the next ones and the backlog shows as their wait. Each READ
++    // completion is handed to the port so that its handshake comes exactly T cycles after the
++    // request's, which is how revb_builder measures T.
++    //
++    // While CQEs come back, a write can hold its slot a few cycles beyond T + 16. Its take can wait
++    // for a resumed write on the north lane, its READ request for a response on tp_wr, and its
++    // resumption for the lane and the builder. With every capsule a write that is at most d cycles,
++    // so T defaults to the edge w x (T + 16 + d) = 336. With +rate_edge_hold_cqes the CQEs come back
++    // after the window, and T defaults to w x (T + 16) = 336.
++    task test_revb_rate_edge();
++      capsule_t capsule;
++      int share;
++      int turns;
++      int allowance;
++      int latency;
++      int turn;
++      int warm_up;
++      int window;
++      int total;
++      int writes;
++      int index;
++      int lid;
++      longint read_sent [int];
++      longint read_done [int];
++      int capsule_index [int];
++      longint take_cycle [int];
++      longint offered [$];
++      longint taken [$];
++      longint unsent_takes [$];           // takes of writes whose READ request has not left
++      int unsent_indexes [$];
++      int request_delays [int];
++      int entry_delays [int];
++      int extra_holds [int];
++      longint window_start;
++      longint window_end;
++      longint shortest;
++      longint longest;
++      int reads;
++      int held_completions;
++      int window_taken;
++      int waiting_cycles;
++      int longest_wait;
++      int capsule_wait;
++      string cqe_return;
++      traffic_defaults();
++      power_on();
++      enable_builder_queues();
++      traffic_short_percent = 0;
++      send_latency_min = 12;
++      send_latency_max = 12;
++
++      // stimulus
++      share = 100;
++      turns = RATE_EDGE_TURNS;
++      void'($value$plusargs("rate_edge_write_percent=%d", share));
++      void'($value$plusargs("rate_edge_turns=%d", turns));
++      cqe_hold_all = $test$plusargs("rate_edge_hold_cqes") != 0;
++      allowance = cqe_hold_all ? 0 : RATE_EDGE_ALLOWANCE;
++      latency = 100 * 336 / share - 16 - allowance;
++      void'($value$plusargs("rate_edge_latency=%d", latency));
++      cqe_latency_min = RATE_EDGE_CQE_LATENCY;
++      void'($value$plusargs("rate_edge_cqe_latency=%d", cqe_latency_min));
++      cqe_latency_max = cqe_latency_min;
++      cqe_return = cqe_hold_all ? "CQEs held until the window ends"
++                                : $sformatf("CQEs %0d cycles after their entries", cqe_latency_min);
++
++      // A slot turn is the run of capsules in which every write slot is taken once.
++      turn = WRITE_SLOTS * 100 / share;
++      warm_up = RATE_EDGE_WARM_UP * turn;
++      window = turns * turn;
++      total = warm_up + window;
++      watchdog = cycle + 6 * total + 4 * latency + 20000;
++
++      hold_reads = 1'b1;
++      writes = 0;
++      shortest = NEVER;
++      longest = 0;
++      reads = 0;
++      held_completions = 0;
++      waiting_cycles = 0;
++      window_start = NEVER;
++      window_end = NEVER;
++
++      for (int step = 0; taken.size() < total || read_sent.size() > 0 || read_done.size() > 0; step++) begin
++        @(core_tick);
++        if (step > 6 * total + 4 * latency + 2000) begin
++          fail($sformatf("%0d of %0d capsules taken, %0d READ completions outstanding", taken.size(), total,
++                         read_sent.size()));
++          break;
++        end
++
++        // offer, beat 0 at the port two edges later
++        if (step % 6 == 0 && offered.size() < total) begin
++          index = offered.size();
++          if (rate_edge_write(index, share)) begin
++            capsule = data_capsule(8'h01, index % 16, 1 + index % 8, 4096);
++            writes++;
++          end else begin
++            capsule = data_capsule(8'h02, index % 16, 1 + index % 8, 4096);
++          end
++          send_capsule(capsule);
++          offered.push_back(cycle + 2);
++          if (index == warm_up) begin
++            window_start = cycle + 2;
++            window_end = window_start + 6 * window;
++          end
++        end
++
++        // port samples of this edge
++        if (port.tp_cap_valid && port.tp_cap_ready && port.tp_cap_last) begin
++          if (rate_edge_write(taken.size(), share)) begin
++            unsent_takes.push_back(cycle);
++            unsent_indexes.push_back(taken.size());
++          end
++          taken.push_back(cycle);
++        end
++        if (port.tp_cap_valid && !port.tp_cap_ready && cycle >= window_start && cycle < window_end) waiting_cycles++;
++
++        // READ requests leave in capsule order
++        if (port.tp_wr_valid && port.tp_wr_ready && port.tp_wr_data[1:0] == OP_READ && unsent_takes.size() > 0) begin
++          lid = int'(port.tp_wr_data[25:16]);
++          index = unsent_indexes.pop_front();
++          if (index >= warm_up) request_delays[int'(cycle - unsent_takes[0])]++;
++          take_cycle[lid] = unsent_takes.pop_front();
++          read_sent[lid] = cycle;
++          capsule_index[lid] = index;
++        end
++        if (port.tp_wc_valid && !port.tp_wc_ready) held_completions++;
++        if (port.tp_wc_valid && port.tp_wc_ready && !port.tp_wc_kind && port.tp_wc_tag[15:10] == generation) begin
++          lid = int'(port.tp_wc_tag[9:0]);
++          if (read_sent.exists(lid)) begin
++            if (cycle - read_sent[lid] < shortest) shortest = cycle - read_sent[lid];
++            if (cycle - read_sent[lid] > longest) longest = cycle - read_sent[lid];
++            reads++;
++            read_sent.delete(lid);
++            read_done[lid] = cycle;
++          end
++        end
++        if (port.nq_sqe_valid && port.nq_sqe_ready) begin
++          lid = int'(port.nq_sqe_data[25:16]);
++          if (read_done.exists(lid)) begin
++            if (capsule_index[lid] >= warm_up) begin
++              entry_delays[int'(cycle - read_done[lid])]++;
++              extra_holds[int'(cycle - take_cycle[lid]) - latency - RATE_EDGE_ENTRY_DELAY]++;
++            end
++            read_done.delete(lid);
++          end
++        end
++
++        // A completion due now is offered after the next edge and taken at the one after it,
++        // ahead of any SEND completion.
++        foreach (wc_pending[i]) begin
++          lid = int'(wc_pending[i].tag[9:0]);
++          if (!wc_pending[i].kind && wc_pending[i].due == NEVER && read_sent.exists(lid)
++              && cycle >= read_sent[lid] + latency - 2) begin
++            wc_pending[i].due = cycle - 64;
++          end
++        end
++      end
++      hold_reads = 1'b0;
++      release_reads(-1);
++      cqe_hold_all = 1'b0;
++      release_cqes();
++
++      // window figures
++      window_taken = 0;
++      longest_wait = 0;
++      for (int k = warm_up; k < total && k < taken.size(); k++) begin
++        if (taken[k] < window_end) window_taken++;
++        capsule_wait = int'(taken[k] - offered[k] - 1);
++        if (capsule_wait > longest_wait) longest_wait = capsule_wait;
++      end
++
++      $display("BENCH NOTE revb_rate_edge: %0d capsules, %0d%% writes, one offered every 6 cycles, %s",
++               total, share, cqe_return);
++      $display("BENCH NOTE revb_rate_edge: READ latency T from request to completion handshake %0d to %0d cycles, w x (T + 16 + d) = %0d with d = %0d",
++               shortest, longest, share * (int'(longest) + 16 + allowance) / 100, allowance);
++      $display("BENCH NOTE revb_rate_edge: window of %0d cycles from capsule %0d: %0d capsules offered, %0d taken, %0d cycles with a capsule waiting, longest wait %0d cycles",
++               window_end - window_start, warm_up + 1, window, window_taken, waiting_cycles, longest_wait);
++      $display("BENCH NOTE revb_rate_edge: writes of the window by cycles from the take to the READ request:%s",
++               count_text(request_delays));
++      $display("BENCH NOTE revb_rate_edge: writes of the window by cycles from the READ completion to the entry:%s",
++               count_text(entry_delays));
++      $display("BENCH NOTE revb_rate_edge: writes of the window by cycles of slot hold beyond T + 16:%s",
++               count_text(extra_holds));
++      $display("BENCH NOTE revb_rate_edge: pass rule, all %0d capsules offered in the window taken, none waiting more than %0d cycles at the port",
++               window, RATE_EDGE_WAIT_LIMIT);
++      check(reads == writes && shortest == latency && longest == latency,
++            $sformatf("bench: %0d READ completions from %0d to %0d cycles, %0d wanted (completions held %0d cycles)",
++                      reads, shortest, longest, latency, held_completions));
++      check(window_taken == window && longest_wait <= RATE_EDGE_WAIT_LIMIT,
++            $sformatf("all %0d capsules offered in the window must be taken, none waiting more than %0d cycles: %0d taken, %0d cycles with a capsule waiting, longest wait %0d cycles",
++                      window, RATE_EDGE_WAIT_LIMIT, window_taken, waiting_cycles, longest_wait));
++
++      wait_idle(20000);
++      check_counters();
++      check_occupancies();
++    endtask
++
 +    // RESETS ON THE CHANGED PATHS
 +
 +    // A write of QP_DATA_LO cut by a ring reset whose pin falls in ring cycle 'when'. With the pin
@@ -765,6 +993,7 @@ diff -ruN a/tb/nto_bench_revb.svh b/tb/nto_bench_revb.svh
 +      case (test_name)
 +        "revb_ring_time":  test_revb_ring_time();
 +        "revb_builder":    test_revb_builder();
++        "revb_rate_edge":  test_revb_rate_edge();
 +        "revb_ring_reset": test_revb_ring_reset();
 +        "revb_core_reset": test_revb_core_reset();
 +        default:           fail($sformatf("unknown test %s", test_name));
