@@ -41,10 +41,11 @@ export THREADS TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS DONT
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates.
+# Each make that checks a stamp writes its own temporary file, so that branches of make signoff can
+# check the same stamp side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # SYNTHESIS
@@ -104,7 +105,10 @@ $(BUILD)/final/final.def $(BUILD)/final/final.v: $(BUILD)/final/final.odb ;
 # KLayout streams the final DEF with the platform's layer map and puts the drawn cells in. The SRAMs have
 # no drawn layout and keep their LEF abstract.
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/gds/$(TOP).gds: $(BUILD)/final/final.odb flow/gds.py
+$(BUILD)/gds/inputs.sha: FORCE | $(BUILD)/final/final.odb
+	$(call stamp,$(BUILD)/final/final.def flow/gds.py,$(CELL_GDS))
+
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/gds/inputs.sha
 	@mkdir -p $(@D)
 	klayout -zz -rd design=$(BUILD)/final/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fake.*' \
@@ -125,16 +129,17 @@ $(BUILD)/report/summary.rpt: $(BUILD)/report/inputs.sha
 report: $(BUILD)/report/summary.rpt
 
 # DROP ESTIMATE
-# The static drop of a stage's database (IR_STAGE) at the timer's power, fed at the DPU's landing
-# points, ahead of sign-off's analysis on the routed layout.
+# The static drop of a stage's database (IR_STAGE), or of any database (IR_DB, without its extension),
+# at the timer's power, fed at the DPU's landing points, ahead of sign-off's analysis on the routed layout.
 IR_STAGE ?= place
-IR_OUT    = $(BUILD)/ir_estimate
+IR_DB    ?= $(BUILD)/$(IR_STAGE)/$(IR_STAGE)
+IR_OUT   ?= $(BUILD)/ir_estimate
 .PHONY: ir-estimate
 ir-estimate:
-	@test -f $(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb || { echo "no $(IR_STAGE) database in $(BUILD)"; exit 1; }
+	@test -f $(IR_DB).odb || { echo "no database $(IR_DB).odb"; exit 1; }
 	@mkdir -p $(IR_OUT)
-	python3 scripts/power_sources.py $(BUILD)/$(IR_STAGE)/$(IR_STAGE).def --vsrc $(IR_OUT)/sources
-	STAGE_IN=$(BUILD)/$(IR_STAGE)/$(IR_STAGE).odb STAGE_OUT=$(IR_OUT) SDC_FILE=$(SDC_FUNC) IR_SOURCES=$(IR_OUT)/sources TYPICAL_LIBS="$(call lib_set,TT)" \
+	python3 scripts/power_sources.py $(IR_DB).def --vsrc $(IR_OUT)/sources
+	STAGE_IN=$(IR_DB).odb STAGE_OUT=$(IR_OUT) SDC_FILE=$(SDC_FUNC) IR_SOURCES=$(IR_OUT)/sources TYPICAL_LIBS="$(call lib_set,TT)" \
 	  PNR_STAGE_HOOK=$(PNR_STAGE_HOOK) GRADE_SETTINGS=$(GRADE_SETTINGS) $(PNR_RUN) flow/ir_estimate.tcl > $(IR_OUT)/ir.log 2>&1 \
 	  || { tail -20 $(IR_OUT)/ir.log; exit 1; }
 	@grep -E '^Net|Percentage drop|Worstcase voltage' $(IR_OUT)/ir.log
@@ -194,9 +199,12 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
-# The test command: the bench, its coverage and its mutants under sign-off, the model's tests, the four-state
-# reset check, the flow through global placement with its checks, equivalence and the early run, for the
-# frozen design and for the 900 MHz grade.
+# The test command. For the frozen design the model's tests, the four-state reset check, the unit benches,
+# the bench with assertions inside the design, and the flow through global placement with its checks,
+# equivalence and the early run. For the delivered design, revision B, the bench under sign-off with its
+# coverage and mutants, and the early run on its synthesized netlist. For the 900 MHz grade the flow
+# through global placement, equivalence and the early run. The frozen design's bench under sign-off is
+# make bench.
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff-bench -j $(SIGNOFF_JOBS)
 
@@ -218,33 +226,56 @@ unit:
 bench-assertions:
 	scripts/run_bench.sh -j $(THREADS)
 
-ci: bench pytest four-state ci-flow equiv early unit bench-assertions grade-ci
+ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grade-ci
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
 # final layout: scan shift through every chain, clock gating, the SLVT share, the floorplan and
-# four-state checks. Then the same for the late change on that layout, its picture, and the hand-off
-# views of the late change's layout, which is the one delivered. Last the 900 MHz grade from its own
-# synthesis to GDS, its sign-off, the same scripts, its picture and its views.
-signoff: gds four-state
+# four-state checks. The same for the late change on that layout and for revision B on the late
+# change's layout, their pictures, and the hand-off views of revision B's layout, which is the one
+# delivered. The 900 MHz grade from its own synthesis to GDS, its sign-off and the same scripts, and
+# last its picture and its views. Once the frozen and late-change layouts stand, four branches run side
+# by side, the frozen design's sign-off, the late change's, revision B and the grade, each sign-off run
+# on SIGNOFF_BRANCH_JOBS cores. No branch builds what another one needs.
+SIGNOFF_BRANCH_JOBS ?= 4
+.PHONY: signoff-frozen signoff-late signoff-revb
+signoff:
+	$(MAKE) gds eco-layout
+	$(MAKE) -j4 --output-sync=target signoff-frozen signoff-late signoff-revb grade-signoff \
+	  SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
+	$(MAKE) grade-picture
+	$(MAKE) grade-views
+
+signoff-frozen: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j $(SIGNOFF_JOBS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) clock-gating
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
 	python3 scripts/check_floorplan.py --routed --def $(BUILD)/final/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+signoff-late:
 	$(MAKE) eco-signoff
 	$(MAKE) late-change-picture
-	$(MAKE) views VIEWS_FROM=$(ECO_LAYOUT) VIEWS_GDS=$(ECO_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(ECO_BUILD)/views
-	$(MAKE) grade-signoff
-	$(MAKE) grade-picture
-	$(MAKE) grade-views
+
+signoff-revb:
+	$(MAKE) revb-signoff
+	$(MAKE) revb-picture
+	$(MAKE) views
 
 # LATE CHANGE
 # The change is applied as patches to a copy of the sources, synthesized with the frozen settings and
 # laid onto the frozen routed database, whose sources stay as they are. ECO_FROZEN is the frozen build.
 ECO_BUILD   ?= build/eco
 ECO_FROZEN  ?= $(BUILD)
+# The routed layout that the change starts from (final.odb, final.def, final.v), and the synthesis whose
+# choices the change's synthesis follows (netlist.v, choices.txt, inputs.sha). Revision B sets both to the
+# late change's.
+ECO_BASE    ?= $(ECO_FROZEN)/final
+ECO_LIKE    ?= $(ECO_BUILD)/frozen-synth
+# Options of the netlist patch, and the files that they name.
+ECO_PATCH_OPTIONS ?=
+ECO_PATCH_FILES   ?=
 ECO_PATCHES ?= eco/late_change.patch eco/late_change_bench.patch
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_COPIED  := rtl tb model tests design.json
@@ -266,23 +297,23 @@ eco-src: $(ECO_SRC)/design.json
 
 # The frozen sources go through synthesis once more for the choices that the change is built after,
 # and must give the frozen netlist byte for byte.
-$(ECO_BUILD)/frozen-synth/inputs.sha: FORCE
+$(ECO_BUILD)/frozen-synth/inputs.sha: FORCE | $(ECO_FROZEN)/synth/netlist.v
 	$(call stamp,$(RTL) $(SDC_ALL) tools/synth.tcl tools/tools.mk $(ECO_FROZEN)/synth/netlist.v,$(RTL) NUM_LSQ=$(NUM_LSQ) $(SYNTH_EFFORT) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
 
-$(ECO_BUILD)/frozen-synth/netlist.v: SYNTH_OUT = $(ECO_BUILD)/frozen-synth
+$(ECO_BUILD)/frozen-synth/netlist.v: private SYNTH_OUT = $(ECO_BUILD)/frozen-synth
 $(ECO_BUILD)/frozen-synth/netlist.v: $(ECO_BUILD)/frozen-synth/inputs.sha
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(SDC_FUNC) \
 	SYNTH_PARAMETERS="NUM_LSQ=$(NUM_LSQ)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	cmp $(@D)/netlist.v $(ECO_FROZEN)/synth/netlist.v || { echo "frozen netlist differs"; rm $@; exit 1; }
 
-$(ECO_BUILD)/synth/inputs.sha: FORCE | $(ECO_SRC)/design.json $(ECO_BUILD)/frozen-synth/inputs.sha
-	$(call stamp,$(ECO_SRC)/inputs.sha $(ECO_BUILD)/frozen-synth/inputs.sha,$(ECO_SRC))
+$(ECO_BUILD)/synth/inputs.sha: FORCE | $(ECO_SRC)/design.json $(ECO_LIKE)/inputs.sha
+	$(call stamp,$(ECO_SRC)/inputs.sha $(ECO_LIKE)/inputs.sha,$(ECO_SRC))
 
-$(ECO_BUILD)/synth/netlist.v: SYNTH_OUT = $(ECO_BUILD)/synth
-$(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha $(ECO_BUILD)/frozen-synth/netlist.v
+$(ECO_BUILD)/synth/netlist.v: private SYNTH_OUT = $(ECO_BUILD)/synth
+$(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth/inputs.sha $(ECO_LIKE)/netlist.v
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SDC=$(SDC_FUNC) \
-	SYNTH_SOURCES="$$(sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f)" SYNTH_LIKE=$(ECO_BUILD)/frozen-synth/choices.txt \
+	SYNTH_SOURCES="$$(sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/rtl/files.f)" SYNTH_LIKE=$(ECO_LIKE)/choices.txt \
 	SYNTH_PARAMETERS="NUM_LSQ=$(NUM_LSQ)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SIGNOFF_SDC_DIR=/opt/signoff $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@tail -3 $(@D)/cells.rpt
@@ -291,13 +322,16 @@ eco-synth: $(ECO_BUILD)/synth/netlist.v
 
 # The difference between the frozen layout's netlist and the patched netlist, as database edits, and
 # the frozen netlist with those edits, which must be proved equal to the patched sources before layout.
-$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/synth/netlist.v $(ECO_FROZEN)/final/final.def scripts/eco_patch.py tools/equiv.mk \
-  tools/equiv_changed.py
+$(ECO_BUILD)/patch/inputs.sha: FORCE | $(ECO_BUILD)/synth/netlist.v $(ECO_BASE)/final.def
+	$(call stamp,$(ECO_BUILD)/synth/netlist.v $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_SRC)/inputs.sha scripts/eco_patch.py \
+	  tools/equiv.mk tools/equiv_changed.py $(ECO_PATCH_FILES),$(ECO_BASE) $(EQUIV_BUDGET) $(ECO_PATCH_OPTIONS))
+
+$(ECO_BUILD)/patch/edits.tcl: $(ECO_BUILD)/patch/inputs.sha
 	@mkdir -p $(@D)
 	rm -f $@
-	python3 scripts/eco_patch.py --frozen $(ECO_FROZEN)/final/final.v --changed $< --layout $(ECO_FROZEN)/final/final.def \
+	python3 scripts/eco_patch.py --frozen $(ECO_BASE)/final.v --changed $(ECO_BUILD)/synth/netlist.v --layout $(ECO_BASE)/final.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SLOW_LIBS) --netlist $(@D)/patched.v \
-	  --tcl $(@D)/unproved_edits.tcl --report $(@D)/patch.rpt
+	  --tcl $(@D)/unproved_edits.tcl --report $(@D)/patch.rpt $(ECO_PATCH_OPTIONS)
 	$(ECO_EQUIV_RUN)
 	mv $(@D)/unproved_edits.tcl $@
 
@@ -306,16 +340,19 @@ eco-patch: $(ECO_BUILD)/patch/edits.tcl
 # The edits go onto the frozen final database. Only new cells are placed, and only their nets and
 # those of reconnected pins are routed again.
 $(ECO_LAYOUT)/inputs.sha: FORCE | $(ECO_BUILD)/patch/edits.tcl
-	$(call stamp,$(ECO_FROZEN)/final/final.odb $(ECO_BUILD)/patch/edits.tcl $(FLOW_COMMON) flow/change_layout.tcl $(PNR_CHANGE_HOOK) $(SDC_ALL),$(TOP))
+	$(call stamp,$(ECO_BASE)/final.odb $(ECO_BUILD)/patch/edits.tcl $(FLOW_COMMON) flow/change_layout.tcl $(PNR_CHANGE_HOOK) $(SDC_ALL),$(TOP))
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/inputs.sha
-	$(LAYOUT_ENV) STAGE_IN=$(ECO_FROZEN)/final/final.odb CHANGE_EDITS=$(ECO_BUILD)/patch/edits.tcl PNR_CHANGE_HOOK=$(PNR_CHANGE_HOOK) \
+	$(LAYOUT_ENV) STAGE_IN=$(ECO_BASE)/final.odb CHANGE_EDITS=$(ECO_BUILD)/patch/edits.tcl PNR_CHANGE_HOOK=$(PNR_CHANGE_HOOK) \
 	  $(PNR_RUN) flow/change_layout.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
 	@cat $(@D)/change.timing
 
 eco-layout: $(ECO_LAYOUT)/final.odb
 
-$(ECO_BUILD)/gds/$(TOP).gds: $(ECO_LAYOUT)/final.odb flow/gds.py
+$(ECO_BUILD)/gds/inputs.sha: FORCE | $(ECO_LAYOUT)/final.odb
+	$(call stamp,$(ECO_LAYOUT)/final.def flow/gds.py,$(CELL_GDS))
+
+$(ECO_BUILD)/gds/$(TOP).gds: $(ECO_BUILD)/gds/inputs.sha
 	@mkdir -p $(@D)
 	klayout -zz -rd design=$(ECO_LAYOUT)/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fake.*' \
@@ -327,7 +364,7 @@ eco-gds: $(ECO_BUILD)/gds/$(TOP).gds
 # Outline, pins and macros against the frozen layout, and the share of frozen instances that moved.
 # The report stays when the comparison fails, so the target is a mark of its own.
 $(ECO_BUILD)/compare.pass: $(ECO_LAYOUT)/final.odb scripts/compare_frozen.py
-	python3 scripts/compare_frozen.py --frozen $(ECO_FROZEN)/final/final.def --changed $(ECO_LAYOUT)/final.def \
+	python3 scripts/compare_frozen.py --frozen $(ECO_BASE)/final.def --changed $(ECO_LAYOUT)/final.def \
 	  --report $(ECO_BUILD)/compare.rpt || { tail -20 $(ECO_BUILD)/compare.rpt; exit 1; }
 	@grep -A8 '^instances' $(ECO_BUILD)/compare.rpt
 	@touch $@
@@ -352,10 +389,80 @@ eco-signoff: eco-gds eco-compare
 	python3 scripts/check_floorplan.py --routed --def $(ECO_LAYOUT)/final.def --settings flow/settings.tcl \
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# REVISION B ON THE DELIVERED LAYOUT
+# Revision B (the late change's sources with the revision's RTL and bench patches) laid onto the late
+# change's routed database by the late change's own rules: synthesized at the delivered period after the
+# late change's synthesis choices, patched at the logic difference, proved equal to its sources before
+# layout, and placed and routed only where it changed. Its layout is the one delivered. Any of those
+# rules for revision B: make revb-flow REVB_GOAL=eco-patch
+REVB_BUILD   ?= build/revb
+REVB_PATCHES := $(ECO_PATCHES) eco/revision_b.patch eco/revision_b_bench.patch
+REVB_LAYOUT  := $(REVB_BUILD)/layout
+REVB_OPTIONS := --prefix revb_ --registers eco/revision_b.registers --scan-by-place
+REVB_MAKE     = $(MAKE) --no-print-directory ECO_BUILD=$(REVB_BUILD) ECO_BASE=$(ECO_LAYOUT) ECO_LIKE=$(ECO_BUILD)/synth \
+                ECO_PATCHES="$(REVB_PATCHES)" ECO_PATCH_OPTIONS="$(REVB_OPTIONS)" ECO_PATCH_FILES=eco/revision_b.registers
+REVB_GOAL    ?= eco-layout
+
+.PHONY: revb-src revb-flow revb-four-state revb-signoff revb-picture revb-ci
+
+revb-src:
+	$(REVB_MAKE) eco-src
+	sed 's|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/rtl/files.f > $(REVB_BUILD)/rtl.f
+	sed -e 's|^+incdir+|+incdir+$(REVB_BUILD)/src/|' -e '/^+/!s|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/tb/files.f > $(REVB_BUILD)/tb.f
+
+# The late change's synthesis and layout come first, since revision B follows the one and starts from the other.
+revb-flow: eco-layout
+	$(REVB_MAKE) $(REVB_GOAL)
+
+revb-four-state: revb-src
+	scripts/four_state_check.sh $(REVB_BUILD)/rtl.f $(REVB_BUILD)/sim/four_state $(REVB_BUILD)/tb.f
+
+# The whole sign-off of revision B on the delivered layout, against the late change's layout as its frozen
+# start, and the project's own scripts on it.
+revb-signoff: revb-four-state
+	$(MAKE) revb-flow REVB_GOAL=eco-patch
+	signoff run signoff/$(TOP)_revb.toml --early $(REVB_BUILD)/patch/patched.v -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) \
+	  --out $(REVB_BUILD)/signoff-early
+	$(MAKE) revb-flow REVB_GOAL="eco-gds eco-compare"
+	signoff run signoff/$(TOP)_revb.toml -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) --out $(REVB_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	python3 scripts/scan_shift.py --netlist $(REVB_LAYOUT)/final.v --out $(REVB_BUILD)/scan_sim --jobs $(THREADS)
+	python3 scripts/clock_gating.py $(REVB_LAYOUT)/final.v
+	python3 scripts/check_vt.py $(REVB_LAYOUT)/final.def
+	python3 scripts/check_floorplan.py --routed --def $(REVB_LAYOUT)/final.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The late change's layout with the cells that revision B adds and the sites of those it removes.
+doc/revision_b.png: $(ECO_LAYOUT)/final.def $(REVB_LAYOUT)/final.def flow/late_change_image.py flow/floorplan_image.py
+	klayout -zz -rd frozen=$(ECO_LAYOUT)/final.def -rd changed=$(REVB_LAYOUT)/final.def -rd out=$@ -rd width=1100 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -r flow/late_change_image.py
+
+revb-picture: doc/revision_b.png
+
+# The delivered design's bench at 1.25 ns with both bench patches, its coverage and mutants, and an early
+# sign-off run on revision B's synthesized netlist. The patched netlist needs the late change's routed
+# layout, which CI does not build, so make signoff runs the early check on it.
+revb-ci: revb-src $(ECO_BUILD)/synth/netlist.v
+	signoff run signoff/$(TOP)_revb.toml --only lock,design,bench,coverage,mutants -D revb=$(REVB_BUILD) \
+	  -D eco=$(ECO_BUILD) --out build/signoff-bench-revb -j $(SIGNOFF_JOBS)
+	$(REVB_MAKE) eco-synth
+	signoff run signoff/$(TOP)_revb.toml --early $(REVB_BUILD)/synth/netlist.v -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) \
+	  --out build/signoff-early-revb
+
 # HAND-OFF VIEWS
 # The views of one routed database and each one's check against it. VIEWS_FROM names the folder with
-# final.odb and final.def, and VIEWS_GDS its stream, so that the ECO's database goes through the same rules.
-.PHONY: views
+# final.odb and final.def, and VIEWS_GDS its stream, so that every level's database goes through the same
+# rules. make views builds those of the delivered layout, revision B's, and compares its abstract and pin
+# table with the late change's, whose slot it takes.
+.PHONY: views layout-views
+views:
+	$(MAKE) revb-flow REVB_GOAL=eco-gds
+	$(MAKE) layout-views VIEWS_FROM=$(REVB_LAYOUT) VIEWS_GDS=$(REVB_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(REVB_BUILD)/views
+	python3 scripts/check_views.py lef --lef $(REVB_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def \
+	  > $(REVB_BUILD)/views/check/slot_lef.txt || { cat $(REVB_BUILD)/views/check/slot_lef.txt; exit 1; }
+	@tail -1 $(REVB_BUILD)/views/check/slot_lef.txt
+	python3 scripts/check_views.py pins --table $(REVB_BUILD)/views/pins/pins.txt --def $(ECO_LAYOUT)/final.def \
+	  --order flow/pin_order.txt > $(REVB_BUILD)/views/check/slot_pins.txt || { cat $(REVB_BUILD)/views/check/slot_pins.txt; exit 1; }
+	@tail -1 $(REVB_BUILD)/views/check/slot_pins.txt
 VIEWS_FROM    ?= $(BUILD)/final
 VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
 VIEWS_OUT     ?= $(BUILD)/views
@@ -419,7 +526,7 @@ $(VIEWS_OUT)/check/spef.txt: $(VIEWS_SPEF) $(VIEWS_OUT)/netlist/$(TOP).v scripts
 VIEWS_FILES := $(VIEWS_OUT)/gds/$(TOP).gds $(VIEWS_OUT)/lef/$(TOP).lef $(VIEWS_OUT)/netlist/$(TOP).v \
                $(VIEWS_OUT)/pins/pins.txt $(VIEWS_SPEF) $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/sdc/$(mode).sdc) \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/lib/$(TOP)_$(corner).lib)
-views: $(VIEWS_FILES) $(VIEWS_OUT)/check/lef.txt $(VIEWS_OUT)/check/pins.txt $(VIEWS_OUT)/check/spef.txt \
+layout-views: $(VIEWS_FILES) $(VIEWS_OUT)/check/lef.txt $(VIEWS_OUT)/check/pins.txt $(VIEWS_OUT)/check/spef.txt \
        $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/check/sdc_$(mode).txt) \
        $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/check/liberty_$(corner).txt)
 
@@ -458,11 +565,14 @@ GRADE_GOAL ?= gds
 grade-flow: grade-src
 	$(GRADE_MAKE) $(GRADE_GOAL)
 
-# The grade's bench with both bench patches, its coverage and mutants, its placed checks, its equivalence
-# with revision B's sources and its early sign-off run.
-grade-ci: grade-src
+# The grade's placed checks, its equivalence with revision B's sources and its early sign-off run. Its
+# bench is revision B's, which revb-ci runs at the delivered period; make grade-bench runs it at 1.111 ns.
+.PHONY: grade-bench
+grade-bench: grade-src
 	signoff run signoff/$(TOP)_900.toml --only lock,design,bench,coverage,mutants -D grade=$(GRADE_BUILD) \
 	  -D frozen=$(BUILD) --out build/signoff-bench-900 -j $(SIGNOFF_JOBS)
+
+grade-ci: grade-src
 	$(GRADE_MAKE) ci-flow equiv
 	signoff run signoff/$(TOP)_900.toml --early $(GRADE_BUILD)/place/place.def -D grade=$(GRADE_BUILD) \
 	  -D frozen=$(BUILD) --out build/signoff-early-900
@@ -501,12 +611,12 @@ grade-signoff: grade-src grade-four-state
 # delivered layout: the grade has no M8 straps over the free pool (run R18), under the abstract's full M8
 # obstruction.
 grade-views: grade-src
-	$(GRADE_MAKE) views VIEWS_FROM=$(GRADE_BUILD)/final VIEWS_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
+	$(GRADE_MAKE) layout-views VIEWS_FROM=$(GRADE_BUILD)/final VIEWS_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
 	  VIEWS_OUT=$(GRADE_BUILD)/views VIEWS_FUNC=func_900
-	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def --compared-straps M9 \
+	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(REVB_LAYOUT)/final.def --compared-straps M9 \
 	  > $(GRADE_BUILD)/views/check/slot_lef.txt || { cat $(GRADE_BUILD)/views/check/slot_lef.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_lef.txt
-	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(ECO_LAYOUT)/final.def \
+	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(REVB_LAYOUT)/final.def \
 	  --order flow/pin_order.txt > $(GRADE_BUILD)/views/check/slot_pins.txt || { cat $(GRADE_BUILD)/views/check/slot_pins.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_pins.txt
 

@@ -2,6 +2,7 @@
 import argparse
 import gzip
 import itertools
+import os
 import random
 import re
 import sys
@@ -169,8 +170,9 @@ class Cell:
 
 
 class Netlist:
-    def __init__(self, path, directions, functions):
+    def __init__(self, path, directions, functions, rename=None):
         self.path = path
+        self.rename = rename or {}
         self.inputs = []
         self.outputs = []
         self.cells = {}
@@ -199,6 +201,7 @@ class Netlist:
         body = re.sub(r"^\s*(input|output|inout|wire)\s[^;]*;", "", body, flags=re.M)
         for master, name, pins in re.findall(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", body, re.S):
             name = unescape(name)
+            name = self.rename.get(name, name)
             if master not in directions:
                 raise PatchError(f"{self.path}: no LEF view of {master} ({name})")
             cell = Cell(name, master)
@@ -509,8 +512,10 @@ def trusted(word):
 
 
 class Patch:
-    def __init__(self, frozen, changed, layout):
+    def __init__(self, frozen, changed, layout, scan_by_place=False, rename=None):
         self.frozen = frozen
+        self.scan_by_place = scan_by_place
+        self.changed_name = {target: name for name, target in (rename or {}).items()}
         self.changed = changed
         self.layout_cells = layout
         self.frozen_clocks = frozen.clock_nets()
@@ -1079,6 +1084,21 @@ class Patch:
                 return name
         return None
 
+    # A frozen clock gate on the same clock as a new one, the one whose name in the changed netlist
+    # shares the longest start with it, so that the new gate joins the clock tree's leaf net beside
+    # its peers: the third record's gate beside those that the first two records took over.
+    def gate_sibling(self, name, net):
+        gates = [other for other, pin in self.changed.loads.get(net, [])
+                 if other and pin == "CLK" and other in self.frozen.cells and self.frozen.cells[other].master.startswith("ICG")]
+        if not gates:
+            return None
+        return max(sorted(gates), key=lambda other: len(os.path.commonprefix([name, self.changed_name.get(other, other)])))
+
+    # Any frozen scan flop, whose scan input and enable stand in the patched netlist for those of a flop
+    # that the layout splices by place.
+    def any_scan_flop(self):
+        return min(name for name, cell in self.frozen.cells.items() if cell.master.startswith("SDFH"))
+
     def tie(self, master, pin):
         if master not in self.ties:
             name = new_name(master.split("x")[0].lower())
@@ -1093,8 +1113,16 @@ class Patch:
         if any(net in self.created for net in cell.outputs.values()):
             return
         flop = PLAIN_FLOP.match(cell.master)
+        gate = self.scan_by_place and cell.master.startswith("ICG")
         if flop:
             master = f"SDFHx{flop.group(1)}_{flop.group(2)}"
+            instance = database_name(name)
+        elif gate:
+            sibling = self.gate_sibling(name, cell.inputs["CLK"])
+            if not sibling:
+                raise PatchError(f"new clock gate {name} has no frozen clock gate on its clock")
+            self.sibling_of[name] = sibling
+            master = self.frozen.cells[sibling].master
             instance = database_name(name)
         elif cell.function is None:
             raise PatchError(f"new cell {name} ({cell.master}) is neither a register nor a gate")
@@ -1110,8 +1138,14 @@ class Patch:
             self.lines.append(f"[$cell findITerm {pin}] connect [new_net {new_name(net)}]")
         if flop:
             sibling = self.sibling(cell.inputs["CLK"])
-            if not sibling:
+            if sibling:
+                connections = [("CLK", f"[sink_net {database_name(sibling)} CLK]")]
+            elif self.scan_by_place:
+                connections = [("CLK", self.reference(cell.inputs["CLK"]))]
+            else:
                 raise PatchError(f"new register {name} has no frozen register on its clock")
+            connections += [(pin, self.reference(net, name)) for pin, net in sorted(cell.inputs.items()) if pin != "CLK"]
+        elif gate:
             connections = [("CLK", f"[sink_net {database_name(sibling)} CLK]")]
             connections += [(pin, self.reference(net, name)) for pin, net in sorted(cell.inputs.items()) if pin != "CLK"]
         else:
@@ -1119,7 +1153,10 @@ class Patch:
         self.lines.append(f"set cell [$block findInst {instance}]")
         for pin, reference in connections:
             self.lines.append(f"[$cell findITerm {pin}] connect {reference}")
-        if flop:
+        if flop and self.scan_by_place:
+            self.lines.append("lappend ::unstitched $cell")
+            self.sibling_of[name] = sibling
+        elif flop:
             self.lines.append(f"splice_scan $cell {database_name(sibling)}")
             self.sibling_of[name] = sibling
 
@@ -1132,6 +1169,7 @@ class Patch:
             loads[old] -= 1
         for net, readers in self.added_loads.items():
             loads[net] = loads.get(net, 0) + len(readers)
+        rewired = {(name, pin) for name, pin, _ in self.reconnected}
         removed = []
         queue = [old for _, _, old in self.reconnected]
         gone = set()
@@ -1149,7 +1187,10 @@ class Patch:
                 continue
             gone.add(name)
             removed.append(name)
-            for input_net in cell.inputs.values():
+            # A pin that an edit moved has left its frozen net already.
+            for pin, input_net in cell.inputs.items():
+                if (name, pin) in rewired:
+                    continue
                 loads[input_net] -= 1
                 queue.append(input_net)
         return removed
@@ -1174,7 +1215,9 @@ class Patch:
             pins = {}
             for pin, net in list(cell.inputs.items()) + list(cell.outputs.items()):
                 pins[pin] = sink_changes.get(name, {}).get(pin, net)
-            instances.append((cell.master, name, pins))
+            # A register taken over by rule keeps its frozen name in the layout, but the patched
+            # netlist gives it the changed netlist's, which the equivalence check pairs with the RTL.
+            instances.append((cell.master, self.changed_name.get(name, name), pins))
         for name, master, net in self.new:
             instances.append(self.new_instance(name, master, net))
         for _, _, pins in instances:
@@ -1219,12 +1262,12 @@ class Patch:
         instance = name if anchored(name) else new_name(name)
         pins = {pin: new_name(net) for pin, net in cell.outputs.items()}
         for pin, net in cell.inputs.items():
-            if pin == "CLK" and PLAIN_FLOP.match(cell.master):
+            if pin == "CLK" and (PLAIN_FLOP.match(cell.master) or cell.master.startswith("ICG")) and self.sibling_of.get(name):
                 pins[pin] = self.frozen.cells[self.sibling_of[name]].inputs["CLK"]
             else:
                 pins[pin] = self.netlist_net(net)
         if PLAIN_FLOP.match(cell.master):
-            sibling = self.frozen.cells[self.sibling_of[name]]
+            sibling = self.frozen.cells[self.sibling_of[name] or self.any_scan_flop()]
             pins["SI"] = sibling.outputs["QN"]
             pins["SE"] = sibling.inputs["SE"]
             master = f"SDFHx{PLAIN_FLOP.match(cell.master).group(1)}_{PLAIN_FLOP.match(cell.master).group(2)}"
@@ -1319,6 +1362,55 @@ def write_pins(pins, ports):
     return ",\n    ".join(scalars)
 
 
+# REGISTER CORRESPONDENCE
+# A change that renames a register of the frozen layout, or moves it into a generate block, would
+# otherwise add a new register beside the old one. Each rule of the file maps a changed register's name,
+# without the cell suffix after '$', to a frozen register's: a regular expression, then its replacement.
+# A changed register that a rule matches takes the frozen register's name and so its variable, and the
+# patch mends its inputs like those of any other changed sink. A rule must match, and every target must
+# exist and be taken once.
+def register_names(path, frozen, changed_path):
+    rules = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        parts = line.split()
+        if len(parts) != 2:
+            raise PatchError(f"{path}:{number}: a rule is a pattern and a replacement")
+        rules.append([re.compile(parts[0]), parts[1], 0])
+    frozen_by_base = {}
+    for name, cell in frozen.cells.items():
+        if cell.function is None:
+            frozen_by_base[name.split("$")[0]] = name
+    text = Path(changed_path).read_text()
+    names = {unescape(name) for name in re.findall(r"^\s*\S+\s+(\\\S+\s|[A-Za-z_]\S*)\s*\(", text, re.M)}
+    rename = {}
+    for name in sorted(names):
+        base = name.split("$")[0]
+        for rule in rules:
+            if rule[0].fullmatch(base):
+                target = rule[0].sub(rule[1], base)
+                if target not in frozen_by_base:
+                    raise PatchError(f"{name}: no frozen register {target}")
+                rename[name] = frozen_by_base[target]
+                rule[2] += 1
+                break
+    unused = [rule[0].pattern for rule in rules if not rule[2]]
+    if unused:
+        raise PatchError("register rules that match nothing: " + ", ".join(unused))
+    taken = defaultdict(list)
+    for name, target in rename.items():
+        taken[target].append(name)
+    twice = [target for target, names in taken.items() if len(names) > 1]
+    if twice:
+        raise PatchError("frozen registers taken twice: " + ", ".join(sorted(twice)[:5]))
+    clashes = sorted(set(rename.values()) & (names - set(rename)))
+    if clashes:
+        raise PatchError("frozen names that the changed netlist also holds: " + ", ".join(clashes[:5]))
+    return rename
+
+
 def layout_names(path):
     cells = set()
     inside = False
@@ -1349,20 +1441,29 @@ def main():
     parser.add_argument("--netlist", required=True, help="patched netlist, for the equivalence check")
     parser.add_argument("--report", required=True)
     parser.add_argument("--most", type=int, default=2500, help="most new cells accepted")
+    parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
+    parser.add_argument("--registers", help="rules that map changed registers onto frozen ones")
+    parser.add_argument("--scan-by-place", action="store_true",
+                        help="leave new flops to the layout, which splices each beside its nearest frozen scan flop, and allow new clock gates")
     args = parser.parse_args()
+    globals()["PREFIX"] = args.prefix
 
     try:
         directions = lef_directions(args.lef)
         functions = liberty_functions(args.liberty)
         frozen = Netlist(args.frozen, directions, functions)
-        changed = Netlist(args.changed, directions, functions)
+        rename = register_names(args.registers, frozen, args.changed) if args.registers else {}
+        changed = Netlist(args.changed, directions, functions, rename)
         if sorted(frozen.inputs) != sorted(changed.inputs) or sorted(frozen.outputs) != sorted(changed.outputs):
             raise PatchError("the ports differ")
-        patch = Patch(frozen, changed, layout_names(args.layout))
+        patch = Patch(frozen, changed, layout_names(args.layout), args.scan_by_place, rename)
         patch.sweep()
         edits = patch.write()
         patch.difference()
         report = patch.report()
+        if args.registers:
+            report += f"\nregisters taken over by rule ({args.registers}): {len(rename)}\n"
+            report += "".join(f"  {name} -> {target}\n" for name, target in sorted(rename.items()))
         netlist = patch.patched_netlist()
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
