@@ -434,7 +434,7 @@ revb-signoff: revb-four-state
 # The late change's layout with the cells that revision B adds and the sites of those it removes.
 doc/revision_b.png: $(ECO_LAYOUT)/final.def $(REVB_LAYOUT)/final.def flow/late_change_image.py flow/floorplan_image.py
 	klayout -zz -rd frozen=$(ECO_LAYOUT)/final.def -rd changed=$(REVB_LAYOUT)/final.def -rd out=$@ -rd width=1100 \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -r flow/late_change_image.py
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd change="revision B" -r flow/late_change_image.py
 
 revb-picture: doc/revision_b.png
 

@@ -64,7 +64,8 @@ def read_components(path):
 
 # INPUTS
 # Given with -rd: frozen and changed (the final DEFs before and after the change), lefs (separated by
-# spaces), out and width (pixels).
+# spaces), out and width (pixels), and change, the change's name in the legend.
+change = globals().get("change", "the late change")
 for path in [frozen, changed] + lefs.split():
     if not Path(path).is_file():
         fail("late_change_image", f"no file {path}")
@@ -115,7 +116,7 @@ picture.insert("removed", removed_region)
 
 # Second legend row for the change
 row = plan.legend.y - plan.step
-entries = [("added", f"{len(added):,} cells added by the late change"),
+entries = [("added", f"{len(added):,} cells added by {change}"),
            ("removed", f"sites of {len(removed):,} removed cells")]
 picture.legend(entries, plan.legend.x, row, plan.swatch)
 frame = pya.Box(plan.frame.left, plan.frame.bottom - plan.step, plan.frame.right, plan.frame.top)
