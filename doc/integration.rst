@@ -130,13 +130,57 @@ software must enable each queue pair (set-up step 4) after every core reset
 before the host sends capsules on it. ``CONTROL.LBA_SHIFT`` must be changed
 only while the port is idle.
 
+Revision B on the delivered layout
+----------------------------------
+
+From release 1.4 the delivered 800 MHz block carries revision B, laid onto
+release 1.3's delivered layout (the late change's) as a functional ECO. The
+outline, the pins and their order, the macros and the supply straps are
+unchanged, so the slot, the abstract and the pin table stay as they were;
+``make views`` compares both with the late change's layout. The timing model,
+netlist, parasitics and GDS change. The DPU sees three changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3's delivered block
+     - Release 1.4 (revision B)
+   * - Register access, header on ``ring_in`` to last response word on
+       ``ring_out``
+     - 8 ``ring_clk`` cycles (9 for ``QP_COMMAND`` when the core's part
+       ends after the next ring edge); a queue-pair write, three accesses,
+       30 ring cycles
+     - 6 cycles (7); a queue-pair write 24 ring cycles (R17)
+   * - A register write on the ring during a short core reset
+     - Can be answered ``ERROR`` while the core performs the write (review
+       row B1)
+     - Refused: the request carries the epoch that the ring node saw, and the
+       core answers ``ERROR`` without performing it when its own epoch
+       differs. The fabric retries any access answered ``ERROR``, as before
+   * - Capsule rate with READ completions returning together
+     - 245 of 300 capsules taken at one every 6 cycles (R17)
+     - 300 of 300
+   * - Rate condition, one capsule and one CQE every 6 cycles
+     - Not met near its edge at write shares of 3/5 to 4/5, even 30 cycles
+       inside it (R21)
+     - w x (T + 24) at most 336, and w x (T + 20) when every capsule is a
+       write (measured, R21)
+
+The ring protocol, the registers and every other rule of the interface
+document are unchanged, so the fabric's software needs no change. The
+transport must keep its RDMA READ latency T, in core cycles, within the rate
+condition of the interface document, which is 8 cycles tighter than release
+1.3 stated. The block's power at the workload and its drop are in the README.
+
 
 The 900 MHz grade
 -----------------
 
 The block also comes as a 900 MHz grade for the same slot (its plan is in the
 plan document, "900 MHz grade"). From release 1.3 the grade is revision B of
-the delivered RTL, which the 800 MHz layouts do not carry. ``make signoff``
+the delivered RTL, which the delivered 800 MHz layout carries from release 1.4.
+``make signoff``
 builds its views into ``build/g900/views`` with the same rules and checks as
 the delivered layout's (below), and checks its abstract and pin table against
 the delivered 800 MHz layout as well.
@@ -151,10 +195,10 @@ the delivered 800 MHz layout as well.
        rectangles, the same M9 supply straps and the same keep-out opening.
        It lacks 5 VDD and 6 VSS M8 straps over the free pool (R18), which
        lie under the full M8 obstruction. Checked against the 800 MHz
-       layout's DEF (R20)
+       layout's DEF (R22)
    * - Pin order
      - The same file, and every pin in the same place. Checked against the
-       800 MHz layout's DEF (R20)
+       800 MHz layout's DEF (R22)
    * - Timing model
      - Differs: a new netlist, timed at 1.111 ns
    * - Parasitics, netlist, GDS
@@ -166,31 +210,12 @@ the delivered 800 MHz layout as well.
        delays in ns; ``sdc/shift.sdc`` is the same mode, written from the
        grade's database
 
-The grade differs from the 800 MHz block in what the DPU sees in three ways.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - 800 MHz block (delivered)
-     - 900 MHz grade (revision B)
-   * - Register access, header on ``ring_in`` to last response word on
-       ``ring_out``
-     - 8 ``ring_clk`` cycles (9 for ``QP_COMMAND`` when the core's part
-       ends after the next ring edge)
-     - 6 cycles (7)
-   * - Builder records and lane credits
-     - 2. A run of back-to-back READ completions can hold capsule intake
-       (README, open items)
-     - 3, one always left to capsule intake
-   * - Placed cells
-     - 47,391 (late change, R13)
-     - 51,464 (R19), 1,773 more than release 1.2's grade; synthesis gave
-       860 more for revision B, most for the builder's third record
-
-The ring protocol, the registers and every rule of the interface document are
-the same, so the fabric's software needs no change. It may see responses two
-ring cycles sooner.
+From release 1.4 the delivered 800 MHz block carries revision B as well, so
+the two differ in what the DPU sees only in the clock period, the timing
+views and the power. The register access over the ring, the refusal after a
+core reset, the builder's three records and the rate condition are the same.
+The grade was synthesized and laid out afresh and holds 51,464 placed cells
+(R19); the delivered block holds 49,717 (R22).
 
 To take the faster grade, the DPU
 
@@ -209,18 +234,18 @@ To take the faster grade, the DPU
 Hand-off views
 --------------
 
-``make views`` writes the views of one routed database and checks each one
-against the layout that it came from. ``VIEWS_FROM`` names the folder that
-holds ``final.odb`` and ``final.def`` (by default the flow's final stage),
-``VIEWS_GDS`` its stream, and ``VIEWS_OUT`` the output folder (by default
-``views`` in the build folder). The ECO's database is handed off with the same
-rules by pointing these at its own folder and GDS::
+``make views`` builds the delivered layout, revision B on the late change's
+layout, writes its views into ``build/revb/views``, checks each one against
+that layout, and compares the abstract and the pin table with the late
+change's layout as well. ``make layout-views`` writes the views of any routed
+database with the same rules: ``VIEWS_FROM`` names the folder that holds
+``final.odb`` and ``final.def`` (by default the frozen flow's final stage),
+``VIEWS_GDS`` its stream, and ``VIEWS_OUT`` the output folder::
 
-   make views VIEWS_FROM=<eco build>/layout VIEWS_GDS=<eco build>/gds/appledore_nto.gds
+   make layout-views VIEWS_FROM=<build>/layout VIEWS_GDS=<build>/gds/appledore_nto.gds VIEWS_OUT=<folder>
 
-The views of release 1.3 come from the late change's layout of that release,
-which ``make signoff`` builds and checks in ``build/eco/views`` (run R20). It
-is the layout of release 1.1 (R13), unchanged.
+The views of release 1.4 come from revision B's layout, which ``make
+signoff`` builds and checks (run R22).
 
 .. list-table::
    :header-rows: 1

@@ -167,14 +167,18 @@ Capsule slots
 
 A write holds its capsule slot for the round trip T of its RDMA READ and 16
 cycles more (from its take to the READ request, and from the READ completion
-to the entry's release), and a read for a few cycles. With a write share w and
-one capsule every 6 cycles, w x (T + 16) / 6 slots are held by writes. The 56
-slots that writes may take therefore carry the sustained rate while
-w x (T + 16) is at most 336 cycles. At a 50% mix the RDMA READ may take up to
-656 cycles (820 ns). Beyond that the block slows down to the rate at which
+to the entry's release), and a read for a few cycles. While CQEs come back at
+the capsule rate, the take, the READ request on ``tp_wr`` and the resumption
+can each wait a little, which holds a write's slot up to 8 cycles longer (4
+when every capsule is a write), as measured in R21. With a write share w and
+one capsule every 6 cycles, w x (T + 24) / 6 slots are then held by writes.
+The 56 slots that writes may take therefore carry the sustained rate while
+w x (T + 24) is at most 336 cycles. At a 50% mix the RDMA READ may take up to
+648 cycles (810 ns). Beyond that the block slows down to the rate at which
 READ completions release slots, and reads still flow through the 8 slots that
 only they can take. The plan first left out the 16 cycles, which the review of
-revision B found by simulation (review row B5).
+revision B found by simulation (review row B5), and the bench run at that
+edge found the waits (row B8).
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -456,11 +460,9 @@ Where the 139 ps came from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The period is 139 ps shorter. Sign-off's setup slack at SS of each endpoint,
-by path class, on the frozen layout and on release 1.2's grade (the delivered
-RTL), as
-``scripts/compare_slack.py`` reads them from the timing tables of the grade's
-sign-off (R15) and of the frozen layout's slack check, run beside it on the
-layout of R13 rebuilt:
+by path class, on the frozen layout and on release 1.3's grade (revision B),
+as ``scripts/compare_slack.py`` reads them from the timing tables of both
+sign-off runs of release 1.3 (R20):
 
 .. list-table::
    :header-rows: 1
@@ -471,44 +473,46 @@ layout of R13 rebuilt:
      - Worst, 1.111 ns
      - Median change
    * - input to register
-     - 9,900
+     - 10,264
      - +100.0 ps
-     - +53.6 ps
-     - -106.6 ps
+     - +44.1 ps
+     - -107.3 ps
    * - input to SRAM
      - 138
      - +143.5 ps
-     - +22.6 ps
-     - -105.5 ps
+     - +35.4 ps
+     - -77.5 ps
    * - register to register
-     - 17,244
+     - 17,881
      - +189.9 ps
-     - +91.9 ps
-     - -132.3 ps
+     - +87.3 ps
+     - -127.7 ps
    * - register to SRAM
      - 2,006
      - +297.8 ps
-     - +183.7 ps
-     - -122.8 ps
+     - +168.5 ps
+     - -110.6 ps
    * - SRAM to register
-     - 53
+     - 29
      - +616.4 ps
-     - +249.7 ps
-     - -88.9 ps
+     - +510.2 ps
+     - -145.4 ps
    * - register to output
      - 962
      - +195.9 ps
-     - +99.4 ps
-     - -100.4 ps
+     - +112.5 ps
+     - -95.7 ps
 
-Every class lost less than the 139 ps at the median, because synthesis and
+Endpoints are counted in the grade. Every class but the few SRAM-to-register
+endpoints lost less than the 139 ps at the median, because synthesis and
 repair at the grade's period made its paths faster. A port path keeps its
 external delay in ns, so the block's share of its cycle shrinks by the whole
-139 ps; paths at the ports lost 100 to 107 ps at the median. Paths between
-registers lost 132 ps, paths into SRAMs 123 ps and paths out of SRAMs 89 ps.
-The worst paths of the grade run from the queue engine's ``nq_cqe_data``
-into the CQE FIFO's SRAM write data, through the hold buffers at the SRAM's
-pins: the worst, bit 36, has +22.6 ps where it had +158.4 ps at 1.25 ns.
+139 ps; paths from the ports lost 78 to 107 ps at the median. Paths between
+registers lost 128 ps and paths into SRAMs 111 ps. The worst paths of the
+grade run from the queue engine's ``nq_cqe_data`` into the CQE FIFO's SRAM
+write data, through the hold buffers at the SRAM's pins: the worst, bit 4,
+has +35.4 ps where it had +192.5 ps at 1.25 ns. Release 1.2's grade, on the
+delivered RTL, had the same worst class at +22.6 ps (R15).
 
 VT plan
 ~~~~~~~
@@ -610,3 +614,151 @@ it always lands in one of the two oldest records, so only those two have the
 read logic. A capsule then always finds a record, and resumed writes, at most
 one every four cycles from admission, still have two records, which hold
 them for about seven cycles each.
+
+Revision B on the delivered layout
+----------------------------------
+
+Release 1.4 lays revision B onto the late change's routed layout as a
+functional ECO, so that the delivered 800 MHz block takes the capsule rate and
+answers a register write after a short core reset correctly (R17, review row
+B1). The outline, pins, pin order and macros stay, at most 3% of the late
+change's 55,022 instances may move, and the locked limits are the 800 MHz
+ones. The frozen design and the late change keep their sources, patches,
+scripts and configurations, and make rebuilds both unchanged. The revision
+stays one source for both grades: ``eco/revision_b.patch`` is applied as it
+is, after the late change's patches, and its RTL is not changed here.
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+Revision B's sources were synthesized at 1.25 ns after the late change's
+synthesis choices, and the netlist patch was searched against the late
+change's routed netlist by the method of R12. Synthesis gives 36,281 cells,
+9,245 of them registers, against the late change's 35,403 and 8,920.
+
+Revision B holds the builder's first two records and the ring node's write
+data in registers of new names (``g_record[i].held``, ``held_wdata``). The
+patch takes the late change's registers over for them by rule
+(``eco/revision_b.registers``): the old head and second record with their
+clock gates and valid flags, the read flag, admission's lowest credit bit and
+the ring node's access data, 682 registers in all. Without the rules the patch would have to add all three
+records anew beside the old two, and it stops at the first record's clock gate,
+which has no counterpart (R21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count at 1.25 ns
+     - Cells
+   * - Gates of revision B's netlist with no late-change net proved equal
+     - 4,404
+   * - of which every output has a late-change net proved equal or
+       complementary
+     - 762
+   * - Late-change gates with no net of revision B proved equal
+     - 3,130
+   * - Sinks whose function changes
+     - 951
+   * - Planned cells added by the patch
+     - 1,693
+   * - of which registers and clock gates
+     - 325 and 1
+   * - Planned cells removed
+     - 820
+
+The added registers are the third record (322 flops), its valid and read
+flags (``filled[2]``, ``asked[1]``) and the epoch held with the request
+(``request_epoch``). Admission's lowest credit bit resets to 1 with the third
+credit, and the patch mends its reset term in the late change's register. The
+third record gets a clock gate of its own, as the other two have. Layout
+repair adds buffers to these, so the goals of the level are three times the
+planned additions (5,079) and once the planned removals (820), as for the
+late change.
+
+Placement
+~~~~~~~~~
+
+New cells are placed at the centre of the cells that they connect to, with
+every late-change cell locked. The table counts the free row area in the box
+that holds 90% of each unit's named cells on the late change's routed layout,
+and the new cells that fall nearest to each unit by that placement
+(``scripts/eco_sites.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Box (um)
+     - Free area
+     - New cells
+     - Their area
+   * - Builder
+     - (83, 82) to (214, 166)
+     - 2,428 um2
+     - 513
+     - 71 um2
+   * - Admission
+     - (46, 19) to (85, 169)
+     - 2,666 um2
+     - 489
+     - 52 um2
+   * - Ring node and bridges
+     - (72, 91) to (106, 122)
+     - 310 um2
+     - 164
+     - 35 um2
+   * - Configuration registers
+     - (87, 51) to (241, 119)
+     - 2,882 um2
+     - 527
+     - 89 um2
+
+No unit's new cells take more than 11% of the free area around it, so the
+placer needs to move no locked cell. The ring node's own change is a few gates;
+its box overlaps admission's and borders the builder's, so the cells counted
+there include some of theirs. The layout's clock,
+repair and hold buffers come on top, 1,453 in all (R21).
+
+Scan
+~~~~
+
+Every new flop goes on one of the 12 chains of its clock. The flops under one
+leaf buffer of the new record's clock tree form a run, which goes into the
+chain of the late-change flop nearest to the run's first flop, right after
+that flop. Inside a run the clock skew is nil, so its links need no hold
+buffers, and every chain keeps its late-change order and ends. A synchronizer's
+first stage and the last flop of a chain are never the neighbour. Each run
+takes its scan enable through a buffer of its own, because new loads on the
+late change's enable nets, which repair must leave as they are, broke setup
+and hold at their other pins (R21). With the runs placed by location, the
+core clock's chains hold 797 to 959 flops (797 before) and the ring clock's
+chain 149 (148), so the longest chain and the shift time grow by 20% (R21).
+
+Clock gating and hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The third record's clock gate is the same cell as those of the other two
+records and hangs on the same leaf net of the core tree. It drives a root
+buffer and one leaf buffer for each group of about 24 nearby flops, which is
+the depth of the tree that the clock stage built under the other record gates.
+The tree builder, asked for this gate alone, added a level and clocked the
+record 115 ps after its neighbours, which took 1,100 hold buffers (R21). The
+new valid and read flags keep a free clock like the flags they join, and the
+held epoch sits under the held request's gate. Each of these goes to the leaf
+net of its clock nearest to it, since the net of the frozen flop that the
+patch first names can lie far away.
+
+The delivered hold slack is +5.8 ps at FF. Late-change paths are not touched,
+so hold at FF can only get worse on new paths, which repair pads to the
+flow's 10 ps margin on estimates and again on extracted wires. With the
+record's latency at its peers', the layout took 147 hold buffers (R21).
+
+Drop
+~~~~
+
+The estimate before routing (``make ir-estimate`` on the placed database that
+the layout step writes before routing) gives the same drop for the late
+change and for revision B, 5.20% on VDD and 4.09% on VSS. The estimate's
+power rises from 67.8 to 70.6 mW, but the worst drop lies at the free pool's
+macros, where the patch places no cells (R21). Sign-off should therefore stay
+near the late change's 2.84% on VDD and 2.03% on VSS.

@@ -243,6 +243,30 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123, incremental, 106
      - 0
      - 6,248 um2, 6,254 um2, 6,656 um2
+   * - R21 attempt 2, revision B's patch on the late change's layout, the tree builder under the new gate
+     - layout step; stopped at its own timing
+     - -22.0 ps (scan enable)
+     - -22.0 ps
+     - -12.2 ps
+     - incremental
+     - 0
+     - not read
+   * - R21 attempt 6, own tree, scan runs with their own enable buffers
+     - layout step; sign-off groups failed electrical and clocks
+     - +46.5 ps (attempt 8)
+     - 0
+     - +6.4 ps (layout step)
+     - incremental
+     - 0
+     - not read
+   * - R21, revision B on the delivered layout signed off with record
+     - GDS, sign-off; SIGNOFF PASS, figures recorded
+     - +42.5 ps
+     - 0
+     - +8.3 ps
+     - incremental
+     - 0
+     - 6,535 um2
 
 The last release row is the release that the README reports, the frozen design
 first, the late change second and the 900 MHz grade third. Its figures are in

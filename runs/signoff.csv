@@ -75,3 +75,31 @@ appledore_nto_eco,setup_slack_ns,0.062186
 appledore_nto_eco,synth_cells,35387
 appledore_nto_eco,timed_endpoints,51461
 appledore_nto_eco,wire_length_um,527258
+appledore_nto_revb,bench_capsule_cycles,2400
+appledore_nto_revb,bench_capsules,631
+appledore_nto_revb,bench_completion_cycles,2400
+appledore_nto_revb,bench_completion_wr_latency,6
+appledore_nto_revb,bench_completions,628
+appledore_nto_revb,bench_mixed_capsules,500
+appledore_nto_revb,bench_mixed_completions,409
+appledore_nto_revb,bench_mixed_cycles,3000
+appledore_nto_revb,bench_mixed_refusals,98
+appledore_nto_revb,bench_read_entry_latency,5
+appledore_nto_revb,bench_read_request_latency,3
+appledore_nto_revb,bench_refusal_latency,3
+appledore_nto_revb,capsule_interval,3.80349
+appledore_nto_revb,cell_area_um2,6535.05
+appledore_nto_revb,completion_interval,3.82166
+appledore_nto_revb,core_area_um2,43588.7
+appledore_nto_revb,die_area_um2,44520.4
+appledore_nto_revb,excepted_endpoints,662
+appledore_nto_revb,exceptions,8
+appledore_nto_revb,hold_slack_ns,0.008318
+appledore_nto_revb,max_delays_ns,18.125
+appledore_nto_revb,moved_share_pct,0
+appledore_nto_revb,period_ns,1.25
+appledore_nto_revb,power_mw,125.668
+appledore_nto_revb,setup_slack_ns,0.042526
+appledore_nto_revb,synth_cells,36265
+appledore_nto_revb,timed_endpoints,53089
+appledore_nto_revb,wire_length_um,627163
