@@ -322,8 +322,12 @@ of 0.257 ns at SS, the limit being 62.5 ps), drop 2.84% on VDD and 2.03% on
 VSS at the free pool's macros as for the late change, power at the workload
 125.7 mW, coverage 99.6% of lines and 99.4% of branches, 29 of 30 mutants and
 20 of 20 in control, the surviving mutant being the queue-pair pipeline's
-unreachable capsule forward, as in every earlier level. The early run on the
-patched netlist before layout passed its four groups.
+unreachable capsule forward, as in every earlier level. Five mutants of the
+draw lay in revision B's changed logic, and all were caught: the builder's
+read select (``nto_builder.sv`` line 161) and record arrival (137), the ring
+node's held write data (111) and response start (168), and the held epoch
+(``nto_ring_bridge.sv`` line 94). The early run on the patched netlist before
+layout passed its four groups.
 
 Own scripts on the same layout::
 
