@@ -234,17 +234,30 @@ ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grade-ci
 # four-state checks. The same for the late change on that layout and for revision B on the late
 # change's layout, their pictures, and the hand-off views of revision B's layout, which is the one
 # delivered. The 900 MHz grade from its own synthesis to GDS, its sign-off and the same scripts, and
-# last its picture and its views. Once the frozen and late-change layouts stand, four branches run side
-# by side, the frozen design's sign-off, the late change's, revision B and the grade, each sign-off run
-# on SIGNOFF_BRANCH_JOBS cores. No branch builds what another one needs.
+# last its picture and its views.
+#
+# A sign-off run of this block holds about 12 GB, and a third one beside two others ran the machine out
+# of memory (run R22), so at most two run at a time, each on SIGNOFF_BRANCH_JOBS cores. The frozen
+# design and the late change are built while the grade is; then the frozen design's sign-off and the
+# grade's follow one another, the late change's runs while revision B is built, and revision B's
+# follows both. No branch builds what another one needs.
 SIGNOFF_BRANCH_JOBS ?= 4
-.PHONY: signoff-frozen signoff-late signoff-revb
+.PHONY: signoff-base signoff-grade-gds signoff-first signoff-late signoff-revb-build signoff-revb
 signoff:
-	$(MAKE) gds eco-layout
-	$(MAKE) -j4 --output-sync=target signoff-frozen signoff-late signoff-revb grade-signoff \
-	  SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
+	$(MAKE) -j2 --output-sync=target signoff-base signoff-grade-gds
+	$(MAKE) -j3 --output-sync=target signoff-first signoff-revb SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
 	$(MAKE) grade-picture
 	$(MAKE) grade-views
+
+signoff-base:
+	$(MAKE) gds eco-layout
+
+signoff-grade-gds: grade-src
+	$(GRADE_MAKE) gds
+
+signoff-first:
+	$(MAKE) signoff-frozen
+	$(MAKE) grade-signoff
 
 signoff-frozen: gds four-state
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j $(SIGNOFF_JOBS)
@@ -258,7 +271,10 @@ signoff-late:
 	$(MAKE) eco-signoff
 	$(MAKE) late-change-picture
 
-signoff-revb:
+signoff-revb-build:
+	$(MAKE) revb-flow REVB_GOAL="eco-gds eco-compare"
+
+signoff-revb: signoff-late signoff-revb-build
 	$(MAKE) revb-signoff
 	$(MAKE) revb-picture
 	$(MAKE) views

@@ -51,10 +51,11 @@ grade keep their sources and rebuild unchanged.
   holds its slot up to 4 cycles more (8 at mixed write shares). The interface
   now states w x (T + 24) at most 336 (review row B8), and the run sits at
   w x (T + 20) = 336 for all writes and fails one cycle beyond.
-- `make signoff` now runs the four levels in branches side by side once the
-  frozen and late-change layouts stand, and `make views` builds the views of
-  revision B's layout, comparing its abstract and pin table with the late
-  change's.
+- `make signoff` now builds the grade beside the frozen and late-change
+  layouts and then runs two sign-off runs at a time, since a third beside two
+  others ran the machine out of memory (R22), and `make views` builds the
+  views of revision B's layout, comparing its abstract and pin table with the
+  late change's.
 
 The release run of this code, one `make signoff` from a fresh clone, is run R22 (runs/r22_release.rst).
 
