@@ -267,8 +267,17 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - incremental
      - 0
      - 6,535 um2
+   * - R22, release 1.4, make signoff of all four levels from a fresh clone
+     - four GDS, four sign-off runs, own scripts, views; SIGNOFF PASS four times; exit status 0
+     - +100.0 ps, +62.2 ps, +42.5 ps, +35.4 ps
+     - 0
+     - +5.8 ps, +5.8 ps, +8.3 ps, +10.0 ps
+     - 123, incremental, incremental, 106
+     - 0
+     - 6,248 um2, 6,254 um2, 6,535 um2, 6,656 um2
 
 The last release row is the release that the README reports, the frozen design
-first, the late change second and the 900 MHz grade third. Its figures are in
+first, the late change second, revision B on the delivered layout third and
+the 900 MHz grade last. Its figures are in
 runs/signoff.csv. The grade's setup slack is at 1.111 ns, all others at
 1.25 ns.

@@ -57,7 +57,21 @@ grade keep their sources and rebuild unchanged.
   views of revision B's layout, comparing its abstract and pin table with the
   late change's.
 
-The release run of this code, one `make signoff` from a fresh clone, is run R22 (runs/r22_release.rst).
+Release 1.4 is commit `8569da2`. One `make signoff` in a fresh clone of it,
+with an empty build folder and an empty HOME, rebuilt all four levels from the
+committed files to GDS, signed off each, ran every script of the project on
+each, drew the pictures and built the hand-off views of the delivered layout
+and of the grade in 152 min 59 s, and ended with exit status 0 (run R22,
+runs/r22_release.rst):
+
+    SIGNOFF PASS appledore_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The `lock` check compared the clone's limits with the locked copy beside its
+folder; in a checkout that stands alone it has nothing to compare. Later
+commits change only documents and run records.
 
 CI (`make ci`, .ci/run) covers the levels as follows. For the frozen design:
 the model's tests, the four-state reset check, the unit benches, the bench with
@@ -94,10 +108,10 @@ and 85 removed, where 1.0 added 1,754 and removed 1,310
 The frozen design's, the late change's and the grade's figures come from run
 R20 on commit `20c7c35`, release 1.3's run; the frozen, late-change and grade
 layouts rebuilt for release 1.4 equal R20's byte for byte (R21). Revision B's
-figures come from its sign-off in run R21 on the layout that commit @COMMIT@
+figures come from its sign-off in run R21 on the layout that the release commit
 builds, and its rows for `revb_builder`, `revb_ring_time` and `revb_rate_edge`
 from the sign-off bench on revision B's sources at 1.25 ns (`make revb-ci`,
-R21). Each recorded figure is checked again by the release run R22.
+R21). The release run R22 checked every recorded figure again.
 
 | Target | Specification | Frozen design | Late change (ECO) | Revision B (delivered) | 900 MHz grade | Source |
 |---|---|---|---|---|---|---|
