@@ -85,7 +85,8 @@ through global placement with its checks, equivalence with revision B's
 sources and the early sign-off run; its bench at 1.111 ns runs in its
 sign-off and in `make grade-bench`. The frozen design's bench runs in its
 sign-off and in `make bench`, the late change's in its sign-off. `.ci/run` on
-commit `3acb300`, whose code equals the release's, passed from a fresh clone
+commit `3acb300`, whose code differs from the release's only in the order of
+`make signoff`'s branches, which CI does not run, passed from a fresh clone
 with an empty HOME in 18 min 47 s, while other runs shared the machine.
 
 ## Earlier releases
