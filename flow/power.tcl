@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] macro_grid.tcl]
 
 read_layout
 set block [ord::get_db_block]
@@ -36,28 +37,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $high_strap] -cut_pitch $stack_cut_pitch \
   -max_columns [dict get $stack_columns core]
 
-# MACRO GRID
-# The SRAM supply pins run east to west on M4. Via stacks take them up where the M9 straps cross, and M8
-# straps over each macro tie those straps together. Stacks that would meet an M8 strap of the other
-# supply are left out, which the failed via report lists.
-proc macro_grid {name columns placement {low_straps 1}} {
-  lassign $::power_layers low_strap high_strap
-  define_pdn_grid -name $name -voltage_domains CORE -macro {*}$placement -halo [list $::macro_row_halo]
-  if {$low_straps} {
-    add_pdn_stripe -grid $name -layer $low_strap -width [dict get $::strap_width $low_strap] \
-      -pitch [dict get $::strap_pitch $low_strap] -offset [dict get $::strap_offset $low_strap]
-  }
-  add_pdn_connect -grid $name -layers [list M4 $high_strap] -cut_pitch $::stack_cut_pitch -max_columns $columns
-  # The kit's deck needs a wider cut pitch between the two strap layers than the via rule gives.
-  if {$low_straps} {
-    add_pdn_connect -grid $name -layers $::power_layers -cut_pitch 0.114
-  }
-}
-
-# An M8 strap blocks the stacks of the pins within about 2 um of it, so a small macro whose drop limits
-# takes stacks at every pin and no M8 straps.
-if {[llength $stack_only_macros]} {
-  macro_grid sram_stacks [dict get $stack_columns sram] [list -instances $stack_only_macros] 0
+# MACRO GRIDS
+set stack_only [stack_only_instances $stack_only_macros]
+if {[llength $stack_only]} {
+  macro_grid sram_stacks [dict get $stack_columns sram] [list -instances $stack_only] 0
 }
 macro_grid sram [dict get $stack_columns sram] -default
 

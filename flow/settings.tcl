@@ -29,7 +29,8 @@ set strap_pitch      {M8 12.0 M9 4.0}    ;# one VDD and one VSS strap in each pi
 set strap_offset     {M8 3.0 M9 1.0}
 set stack_cut_pitch  0.114               ;# um, V6 needs 0.078 and V8 0.114 for the deck
 set stack_columns    {core 2 sram 4}  ;# cuts across a strap in a via stack, to leave M3 to M7 tracks
-set stack_only_macros {}               ;# macros that take via stacks and no M8 straps
+set pool_macros      {u_lid_pool.*}      ;# the free pool's two macros
+set stack_only_macros {}               ;# pattern of the macros that take via stacks and no M8 straps
 
 # SCAN
 set scan_chains      12
