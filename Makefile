@@ -226,7 +226,7 @@ unit:
 bench-assertions:
 	scripts/run_bench.sh -j $(THREADS)
 
-ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grade-ci
+ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grid-ci grade-ci
 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
@@ -242,10 +242,12 @@ ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grade-ci
 # grade's follow one another, the late change's runs while revision B is built, and revision B's
 # follows both. No branch builds what another one needs.
 SIGNOFF_BRANCH_JOBS ?= 4
-.PHONY: signoff-base signoff-grade-gds signoff-first signoff-late signoff-revb-build signoff-revb
+.PHONY: signoff-base signoff-grade-gds signoff-first signoff-late signoff-later-build signoff-revb signoff-grid
 signoff:
 	$(MAKE) -j2 --output-sync=target signoff-base signoff-grade-gds
-	$(MAKE) -j3 --output-sync=target signoff-first signoff-revb SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
+	$(MAKE) -j3 --output-sync=target signoff-first signoff-late signoff-later-build SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
+	$(MAKE) -j2 --output-sync=target signoff-revb signoff-grid SIGNOFF_JOBS=$(SIGNOFF_BRANCH_JOBS)
+	$(MAKE) views
 	$(MAKE) grade-picture
 	$(MAKE) grade-views
 
@@ -271,13 +273,19 @@ signoff-late:
 	$(MAKE) eco-signoff
 	$(MAKE) late-change-picture
 
-signoff-revb-build:
+signoff-later-build:
 	$(MAKE) revb-flow REVB_GOAL="eco-gds eco-compare"
+	$(MAKE) revb-src
+	$(MAKE) grid-layout
+	$(MAKE) grid-gds grid-compare
 
-signoff-revb: signoff-late signoff-revb-build
+signoff-revb:
 	$(MAKE) revb-signoff
 	$(MAKE) revb-picture
-	$(MAKE) views
+
+signoff-grid:
+	$(MAKE) grid-signoff
+	$(MAKE) grid-picture
 
 # LATE CHANGE
 # The change is applied as patches to a copy of the sources, synthesized with the frozen settings and
@@ -464,21 +472,110 @@ revb-ci: revb-src $(ECO_BUILD)/synth/netlist.v
 	signoff run signoff/$(TOP)_revb.toml --early $(REVB_BUILD)/synth/netlist.v -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) \
 	  --out build/signoff-early-revb
 
+# THE FREE POOL'S GRID ON THE DELIVERED LAYOUT
+# A metal-only change of revision B's routed layout: over the two pool macros the M8 straps go and a via
+# stack is built at each supply pin, and only the signal wires that the stacks meet are routed again.
+# Each pass starts from revision B's database. A net whose pin vias the router moved is pinned for the
+# next pass, which keeps its wire and leaves out the stacks that it meets, and the stage ends with the
+# first pass that moves no pin via. Its layout is the one delivered.
+GRID_BUILD    ?= build/grid
+GRID_LAYOUT   := $(GRID_BUILD)/layout
+GRID_PASSES   ?= 8
+# Nets that the new stacks meet in revision B's routing, and the two supply nets (plan).
+GRID_REROUTED ?= 198
+GRID_AREA     := 64.672 95.136 76.488 167.76
+GRID_SIGNOFF   = signoff run signoff/$(TOP)_grid.toml -D grid=$(GRID_BUILD) -D revb=$(REVB_BUILD)
+
+.PHONY: grid-flow grid-layout grid-gds grid-compare grid-signoff grid-picture grid-ci
+
+$(GRID_LAYOUT)/inputs.sha: FORCE
+	$(call stamp,$(REVB_LAYOUT)/final.def $(FLOW_COMMON) flow/macro_grid.tcl flow/pool_grid.tcl $(SDC_ALL),$(TOP) $(GRID_PASSES))
+
+$(GRID_LAYOUT)/final.odb: $(GRID_LAYOUT)/inputs.sha
+	rm -f $(@D)/pinned.txt $(@D)/pool_grid_*.log
+	for pass in $$(seq $(GRID_PASSES)); do \
+	  $(LAYOUT_ENV) STAGE_IN=$(REVB_LAYOUT)/final.odb GRID_PINNED=$(@D)/pinned.txt $(PNR_RUN) flow/pool_grid.tcl \
+	    > $(@D)/pool_grid_$$pass.log 2>&1 || { tail -30 $(@D)/pool_grid_$$pass.log; exit 1; }; \
+	  grep '^pool grid' $(@D)/pool_grid_$$pass.log | tail -4; \
+	  if grep -q '^pool grid: 0 nets moved' $(@D)/pool_grid_$$pass.log; then cat $(@D)/final.timing; exit 0; fi; \
+	done; echo "pool grid: pin vias still move after $(GRID_PASSES) passes"; rm -f $@; exit 1
+
+grid-layout: $(GRID_LAYOUT)/final.odb
+
+# Revision B's layout comes first, since the change starts from it.
+grid-flow:
+	$(MAKE) revb-flow REVB_GOAL=eco-layout
+	$(MAKE) grid-layout
+
+$(GRID_BUILD)/gds/inputs.sha: FORCE | $(GRID_LAYOUT)/final.odb
+	$(call stamp,$(GRID_LAYOUT)/final.def flow/gds.py,$(CELL_GDS))
+
+$(GRID_BUILD)/gds/$(TOP).gds: $(GRID_BUILD)/gds/inputs.sha
+	@mkdir -p $(@D)
+	klayout -zz -rd design=$(GRID_LAYOUT)/final.def -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd allow_empty='fake.*' \
+	  -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+grid-gds: $(GRID_BUILD)/gds/$(TOP).gds
+
+# Every cell, fill included, and every pin against revision B's layout, and the nets routed again.
+$(GRID_BUILD)/compare.pass: $(GRID_LAYOUT)/final.odb scripts/compare_frozen.py
+	python3 scripts/compare_frozen.py --frozen $(REVB_LAYOUT)/final.def --changed $(GRID_LAYOUT)/final.def --metal-only \
+	  --untouched V0 M1 V1 --most-rerouted $(GRID_REROUTED) --report $(GRID_BUILD)/compare.rpt \
+	  || { tail -20 $(GRID_BUILD)/compare.rpt; exit 1; }
+	@grep -E '^(instances|rerouted|supply)' $(GRID_BUILD)/compare.rpt
+	@touch $@
+
+grid-compare: $(GRID_BUILD)/compare.pass
+
+# The sign-off of the grid change on revision B's layout, its early run on revision B's routed database,
+# and the project's own scripts on its final layout, with the four-state check of revision B's RTL, which
+# it keeps.
+grid-signoff:
+	$(MAKE) grid-flow
+	@mkdir -p $(GRID_BUILD)
+	sed 's|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/rtl/files.f > $(GRID_BUILD)/rtl.f
+	sed -e 's|^+incdir+|+incdir+$(REVB_BUILD)/src/|' -e '/^+/!s|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/tb/files.f > $(GRID_BUILD)/tb.f
+	scripts/four_state_check.sh $(GRID_BUILD)/rtl.f $(GRID_BUILD)/sim/four_state $(GRID_BUILD)/tb.f
+	$(GRID_SIGNOFF) --early $(REVB_LAYOUT)/final.odb --out $(GRID_BUILD)/signoff-early
+	$(MAKE) grid-gds grid-compare
+	$(GRID_SIGNOFF) --out $(GRID_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	python3 scripts/scan_shift.py --netlist $(GRID_LAYOUT)/final.v --out $(GRID_BUILD)/scan_sim --jobs $(THREADS)
+	python3 scripts/clock_gating.py $(GRID_LAYOUT)/final.v
+	python3 scripts/check_vt.py $(GRID_LAYOUT)/final.def
+	python3 scripts/check_floorplan.py --routed --def $(GRID_LAYOUT)/final.def --settings flow/settings.tcl \
+	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The grid over the two pool macros in revision B's layout and in the delivered one.
+doc/pool_grid.png: $(REVB_LAYOUT)/final.def $(GRID_LAYOUT)/final.def flow/pool_grid_image.py flow/floorplan_image.py
+	klayout -zz -rd before=$(REVB_LAYOUT)/final.def -rd after=$(GRID_LAYOUT)/final.def -rd out=$@ -rd width=1100 \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -r flow/pool_grid_image.py
+
+grid-picture: doc/pool_grid.png
+
+# The early run of the grid change's level on revision B's synthesized netlist, which CI builds; the
+# routed database that the change starts from is make signoff's.
+grid-ci: revb-src $(ECO_BUILD)/synth/netlist.v
+	$(REVB_MAKE) eco-synth
+	$(GRID_SIGNOFF) --early $(REVB_BUILD)/synth/netlist.v --out build/signoff-early-grid
+
 # HAND-OFF VIEWS
 # The views of one routed database and each one's check against it. VIEWS_FROM names the folder with
 # final.odb and final.def, and VIEWS_GDS its stream, so that every level's database goes through the same
-# rules. make views builds those of the delivered layout, revision B's, and compares its abstract and pin
-# table with the late change's, whose slot it takes.
+# rules. make views builds those of the delivered layout, the grid change's, and compares its abstract and
+# pin table with revision B's, whose slot it takes: its supply straps may differ only over the free pool.
 .PHONY: views layout-views
 views:
-	$(MAKE) revb-flow REVB_GOAL=eco-gds
-	$(MAKE) layout-views VIEWS_FROM=$(REVB_LAYOUT) VIEWS_GDS=$(REVB_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(REVB_BUILD)/views
-	python3 scripts/check_views.py lef --lef $(REVB_BUILD)/views/lef/$(TOP).lef --def $(ECO_LAYOUT)/final.def \
-	  > $(REVB_BUILD)/views/check/slot_lef.txt || { cat $(REVB_BUILD)/views/check/slot_lef.txt; exit 1; }
-	@tail -1 $(REVB_BUILD)/views/check/slot_lef.txt
-	python3 scripts/check_views.py pins --table $(REVB_BUILD)/views/pins/pins.txt --def $(ECO_LAYOUT)/final.def \
-	  --order flow/pin_order.txt > $(REVB_BUILD)/views/check/slot_pins.txt || { cat $(REVB_BUILD)/views/check/slot_pins.txt; exit 1; }
-	@tail -1 $(REVB_BUILD)/views/check/slot_pins.txt
+	$(MAKE) grid-flow
+	$(MAKE) grid-gds
+	$(MAKE) layout-views VIEWS_FROM=$(GRID_LAYOUT) VIEWS_GDS=$(GRID_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(GRID_BUILD)/views
+	python3 scripts/check_views.py lef --lef $(GRID_BUILD)/views/lef/$(TOP).lef --def $(REVB_LAYOUT)/final.def \
+	  --changed-within $(GRID_AREA) > $(GRID_BUILD)/views/check/slot_lef.txt || { cat $(GRID_BUILD)/views/check/slot_lef.txt; exit 1; }
+	@tail -1 $(GRID_BUILD)/views/check/slot_lef.txt
+	python3 scripts/check_views.py pins --table $(GRID_BUILD)/views/pins/pins.txt --def $(REVB_LAYOUT)/final.def \
+	  --order flow/pin_order.txt > $(GRID_BUILD)/views/check/slot_pins.txt || { cat $(GRID_BUILD)/views/check/slot_pins.txt; exit 1; }
+	@tail -1 $(GRID_BUILD)/views/check/slot_pins.txt
 VIEWS_FROM    ?= $(BUILD)/final
 VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
 VIEWS_OUT     ?= $(BUILD)/views
@@ -623,16 +720,15 @@ grade-signoff: grade-src grade-four-state
 	  --pins flow/pin_order.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # The grade's views, and its abstract and pin table against the delivered 800 MHz layout, so that the
-# grade fits the same slot. The DPU's straps land on the block's M9 straps, so only those are held to the
-# delivered layout: the grade has no M8 straps over the free pool (run R18), under the abstract's full M8
-# obstruction.
+# grade fits the same slot. Since the grid change, neither has M8 straps over the free pool, and the
+# straps on M8 and M9 must be equal.
 grade-views: grade-src
 	$(GRADE_MAKE) layout-views VIEWS_FROM=$(GRADE_BUILD)/final VIEWS_GDS=$(GRADE_BUILD)/gds/$(TOP).gds \
 	  VIEWS_OUT=$(GRADE_BUILD)/views VIEWS_FUNC=func_900
-	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(REVB_LAYOUT)/final.def --compared-straps M9 \
+	python3 scripts/check_views.py lef --lef $(GRADE_BUILD)/views/lef/$(TOP).lef --def $(GRID_LAYOUT)/final.def \
 	  > $(GRADE_BUILD)/views/check/slot_lef.txt || { cat $(GRADE_BUILD)/views/check/slot_lef.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_lef.txt
-	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(REVB_LAYOUT)/final.def \
+	python3 scripts/check_views.py pins --table $(GRADE_BUILD)/views/pins/pins.txt --def $(GRID_LAYOUT)/final.def \
 	  --order flow/pin_order.txt > $(GRADE_BUILD)/views/check/slot_pins.txt || { cat $(GRADE_BUILD)/views/check/slot_pins.txt; exit 1; }
 	@tail -1 $(GRADE_BUILD)/views/check/slot_pins.txt
 

@@ -75,6 +75,33 @@ appledore_nto_eco,setup_slack_ns,0.062186
 appledore_nto_eco,synth_cells,35387
 appledore_nto_eco,timed_endpoints,51461
 appledore_nto_eco,wire_length_um,527258
+appledore_nto_grid,bench_capsule_cycles,2400
+appledore_nto_grid,bench_capsules,631
+appledore_nto_grid,bench_completion_cycles,2400
+appledore_nto_grid,bench_completion_wr_latency,6
+appledore_nto_grid,bench_completions,628
+appledore_nto_grid,bench_mixed_capsules,500
+appledore_nto_grid,bench_mixed_completions,409
+appledore_nto_grid,bench_mixed_cycles,3000
+appledore_nto_grid,bench_mixed_refusals,98
+appledore_nto_grid,bench_read_entry_latency,5
+appledore_nto_grid,bench_read_request_latency,3
+appledore_nto_grid,bench_refusal_latency,3
+appledore_nto_grid,capsule_interval,3.80349
+appledore_nto_grid,cell_area_um2,6535.05
+appledore_nto_grid,completion_interval,3.82166
+appledore_nto_grid,core_area_um2,43588.7
+appledore_nto_grid,die_area_um2,44520.4
+appledore_nto_grid,excepted_endpoints,662
+appledore_nto_grid,exceptions,8
+appledore_nto_grid,hold_slack_ns,0.008318
+appledore_nto_grid,max_delays_ns,18.125
+appledore_nto_grid,period_ns,1.25
+appledore_nto_grid,power_mw,125.669
+appledore_nto_grid,setup_slack_ns,0.044219
+appledore_nto_grid,synth_cells,36265
+appledore_nto_grid,timed_endpoints,53089
+appledore_nto_grid,wire_length_um,627384
 appledore_nto_revb,bench_capsule_cycles,2400
 appledore_nto_revb,bench_capsules,631
 appledore_nto_revb,bench_completion_cycles,2400

@@ -249,6 +249,11 @@ def read_abstract(path):
     return size, pins, obstructions
 
 
+def outside(boxes, area):
+    x0, y0, x1, y1 = area
+    return [box for box in boxes if not (box[0] >= x0 and box[1] >= y0 and box[2] <= x1 and box[3] <= y1)]
+
+
 def area(boxes):
     return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes)
 
@@ -289,7 +294,12 @@ def check_lef(args):
                   f"{len(design.straps.get((net, layer), []))} in the DEF, {lef_area:.1f} and {def_area:.1f} um2")
             if layer not in args.compared_straps:
                 continue
-            if not def_area or sorted(shapes.get(layer, [])) != sorted(design.straps[(net, layer)]):
+            lef_straps, def_straps = shapes.get(layer, []), design.straps.get((net, layer), [])
+            if args.changed_within:
+                lef_straps, def_straps = outside(lef_straps, args.changed_within), outside(def_straps, args.changed_within)
+                print(f"{net} {layer}: {len(lef_straps)} and {len(def_straps)} straps outside "
+                      f"{tuple(args.changed_within)}")
+            if not def_area or sorted(lef_straps) != sorted(def_straps):
                 failures.append(f"{net} straps on {layer} differ from the DEF")
         if set(shapes) != set(args.power_layers):
             failures.append(f"{net} is on {sorted(shapes)}")
@@ -505,6 +515,8 @@ def main():
     command.add_argument("--power-layers", nargs="+", default=["M8", "M9"])
     command.add_argument("--compared-straps", nargs="+", default=["M8", "M9"],
                          help="power layers whose straps must equal the DEF's; the others are listed only")
+    command.add_argument("--changed-within", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                         help="an area whose straps may differ from the DEF's, in um")
     command.add_argument("--obstruction-layers", nargs="+", default=[f"M{n}" for n in range(1, 9)])
     command.add_argument("--keepout-layers", nargs="+", default=["M1", "M2", "M3", "M4"])
 
