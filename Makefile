@@ -501,6 +501,7 @@ $(GRID_LAYOUT)/final.odb: $(GRID_LAYOUT)/inputs.sha
 	done; echo "pool grid: pin vias still move after $(GRID_PASSES) passes"; rm -f $@; exit 1
 
 grid-layout: $(GRID_LAYOUT)/final.odb
+$(GRID_LAYOUT)/final.def $(GRID_LAYOUT)/final.v: $(GRID_LAYOUT)/final.odb ;
 
 # Revision B's layout comes first, since the change starts from it.
 grid-flow:
