@@ -118,9 +118,9 @@ grid with fewer landing points must be analysed again with the block.
 
 The block is held to a static drop of 3% per rail at its own level, with 5 mW
 for each SRAM macro. The DPU's own grid drop adds to it, so the chip budget
-must leave room for both. The worst drop of the block is at the free pool's
-macros in the north-west (R08, R13). The README gives the figures of the
-delivered layout.
+must leave room for both. From release 1.5 the delivered block keeps its own
+drop within 2.0% on each rail, which leaves a third of the 3% to the DPU's
+grid. The README gives the figures of the delivered layout.
 
 Late change
 -----------
@@ -174,6 +174,42 @@ condition of the interface document, which is 8 cycles tighter than release
 1.3 stated. The block's power at the workload and its drop are in the README.
 
 
+The free pool's grid on the delivered layout
+--------------------------------------------
+
+Release 1.5 changes the delivered layout in metal only: over the free pool's
+two macros in the north-west, the M8 straps go and a via stack joins each of
+their M4 supply pins to the M9 straps. Cells, fill, the netlist, the outline,
+the pins and their order, and the M9 straps are unchanged, and 169 signal
+nets were routed again over the pool (R23). The DPU sees this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (revision B)
+     - Release 1.5
+   * - Static drop at the workload, VDD and VSS
+     - 2.84% and 2.03%, at the pool macros (R22)
+     - 1.33% at the even pool macro and 1.18% at the work-request FIFO's
+       macro (R23)
+   * - Supply shapes in the abstract
+     - M8 and M9 straps
+     - The same, less 5 VDD and 6 VSS M8 straps over the pool, between
+       (64.672, 95.136) and (76.488, 167.76)
+   * - Signal pins, size, obstructions
+     - As placed
+     - Unchanged
+   * - Timing model, netlist
+     - Revision B's
+     - The same netlist; the timing model and the parasitics are written
+       again from the new layout
+
+The timing views are written again from the new layout, and ``make views``
+checks them against it. The abstract and the pin table are compared with
+revision B's layout in the same run, and differ only in those M8 straps. The
+supply landing points of the DPU grid stay where they were.
+
 The 900 MHz grade
 -----------------
 
@@ -192,19 +228,18 @@ the delivered 800 MHz layout as well.
      - Against the 800 MHz views
    * - Abstract LEF
      - The same outline, the same signal pins on the same layers and
-       rectangles, the same M9 supply straps and the same keep-out opening.
-       It lacks 5 VDD and 6 VSS M8 straps over the free pool (R18), which
-       lie under the full M8 obstruction. Checked against the 800 MHz
-       layout's DEF (R22)
+       rectangles, the same M8 and M9 supply straps and the same keep-out
+       opening. Since release 1.5 neither has M8 straps over the free pool.
+       Checked against the 800 MHz layout's DEF, on M8 and M9
    * - Pin order
      - The same file, and every pin in the same place. Checked against the
-       800 MHz layout's DEF (R22)
+       800 MHz layout's DEF
    * - Timing model
      - Differs: a new netlist, timed at 1.111 ns
    * - Parasitics, netlist, GDS
      - Differ: the grade is synthesized, placed and routed afresh; the macro
-       places are the same, and the free pool's two macros have no M8 straps
-       over them
+       places are the same, and over the free pool's two macros both grades
+       have via stacks at the supply pins and no M8 straps
    * - Constraints
      - ``sdc/func_900.sdc`` has the core clock at 1.111 ns and the same port
        delays in ns; ``sdc/shift.sdc`` is the same mode, written from the
@@ -234,18 +269,18 @@ To take the faster grade, the DPU
 Hand-off views
 --------------
 
-``make views`` builds the delivered layout, revision B on the late change's
-layout, writes its views into ``build/revb/views``, checks each one against
-that layout, and compares the abstract and the pin table with the late
-change's layout as well. ``make layout-views`` writes the views of any routed
+``make views`` builds the delivered layout, the grid change on revision B's
+layout, writes its views into ``build/grid/views``, checks each one against
+that layout, and compares the abstract and the pin table with revision B's
+layout as well. ``make layout-views`` writes the views of any routed
 database with the same rules: ``VIEWS_FROM`` names the folder that holds
 ``final.odb`` and ``final.def`` (by default the frozen flow's final stage),
 ``VIEWS_GDS`` its stream, and ``VIEWS_OUT`` the output folder::
 
    make layout-views VIEWS_FROM=<build>/layout VIEWS_GDS=<build>/gds/appledore_nto.gds VIEWS_OUT=<folder>
 
-The views of release 1.4 come from revision B's layout, which ``make
-signoff`` builds and checks (run R22).
+The views of release 1.5 come from the grid change's layout, which ``make
+signoff`` builds and checks.
 
 .. list-table::
    :header-rows: 1

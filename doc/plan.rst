@@ -762,3 +762,114 @@ change and for revision B, 5.20% on VDD and 4.09% on VSS. The estimate's
 power rises from 67.8 to 70.6 mW, but the worst drop lies at the free pool's
 macros, where the patch places no cells (R21). Sign-off should therefore stay
 near the late change's 2.84% on VDD and 2.03% on VSS.
+
+The free pool's grid on the delivered layout
+--------------------------------------------
+
+The delivered block drops 2.84% on VDD and 2.03% on VSS against the
+specification's 3%, both at the free pool's macros (R22). The DPU grid's drop to
+the landing points adds to the block's, so release 1.4 left the DPU 0.16
+points. Release 1.5 gives the pool macros the grid that the 900 MHz grade took
+in R18 (attempt C3) as a metal-only ECO on revision B's routed layout: no cell
+is added, removed, moved or resized, fill and the base layers stay, and only
+wires and vias change. The frozen design, the late change, revision B and the
+grade rebuild unchanged, and the locked limits are the 800 MHz ones. The
+base holds no spare cells, so a later logic fix needs a base change.
+
+Target
+~~~~~~
+
+The specification allows 3% of 0.7 V, 21 mV, on each rail at the workload. Our
+drop is the block's own, with ideal sources at the DPU's landing points, and
+the DPU's grid from its bumps to those points comes on top. We leave a third
+of the budget, 7 mV, to the DPU's grid, so the block must stay within 14 mV,
+2.0% on each rail. The level's configuration holds this as its own goal
+(``ir_drop_pct`` at most 2.0), beside the locked 3%.
+
+The change
+~~~~~~~~~~
+
+Over each pool macro, the old macro grid goes: its M8 straps (1.6 um wide, one
+of each supply every 12 um, 11 pieces over the two macros), their M8 to M9
+vias, and the via stacks that the straps had left, every supply shape above
+M4 inside the macro's grid area (the macro with its 1.728 um halo), 1,471
+shapes in all. Then the grid builder builds the two macros' grid again with
+the procedure that builds the grade's, ``macro_grid`` in
+flow/macro_grid.tcl without its M8 straps, on the instances that
+``stack_only_instances`` finds by pattern (``pool_macros`` in
+flow/settings.tcl, which flow/grade_900.tcl also uses). It puts a stack from
+each M4 supply pin to every M9 strap of its net that crosses it, with at most
+4 cuts across the strap and the deck's 0.114 um cut pitch on every via layer
+(V4 to V8). Each macro has 44 pins of each supply, at 0.768 um pitch, under
+two VDD straps and two VSS straps over it, and a third VSS strap that crosses
+its west edge by 0.16 um.
+
+We take C3's grid because it removes the cause that R18 found. An M8 strap
+blocks the stacks of the pins within about 2 um of it, so most pins had no
+stack and the macro's current ran along the 0.096 um M4 pins. The M8 straps
+over these 8.36 um macros join only M9 straps that the DPU's landing rows join
+anyway, so they carry little. In the grade it lowered the drop from 3.0% to
+1.39% on VDD and to 1.23% on VSS. Denser M8 straps or more cut columns were
+tried in R14 and broke the grid or the deck's M7 width.
+
+Two departures from C3 follow from the routing that is already there:
+
+- The VSS strap over the west edge keeps only the stacks that it had. Its
+  new stacks are 0.16 um slivers among the wires into the macro's signal
+  pins, and in an earlier attempt they crowded those wires until 30 stacks
+  had to be left out (R23).
+- A stack is left out where the router cannot clear a wire without moving a
+  pin via. The stage routes in passes: a net whose pin vias the router moved
+  is pinned for the next pass, which keeps its wire and leaves out the stacks
+  that it meets, and the stage ends with the first pass that moves no pin
+  via. This left out 31 of the new stacks, on 21 pinned nets (R23).
+
+Nets routed again
+~~~~~~~~~~~~~~~~~
+
+In revision B's routed database the new supply shapes meet the wires of 196
+signal nets, within the wide-metal spacing of 72 nm: 177 on M6 alone, the rest
+on M5, M7 and their vias. Most cross the pool column from west to east on M6,
+between the stacks' pads. The stage holds every other signal net as special
+wiring while it routes, so the router can move only these 196, and it mends
+them where they lie: the rest of each wire and every pin via stay. The
+level's goal allows at most 198 nets with changed wiring, the 196 and the two
+supply nets. With 21 nets pinned, 169 signal nets were routed again (R23).
+
+Layers
+~~~~~~
+
+The stacks start on the macros' M4 pins, so M4 gains their lower pads, and
+M5 to M9 change over the pool. The router mends the signal wires on M2 to M7.
+V0, M1 and V1, and every base layer under them, must not change, and the
+level's ``[frozen]`` table holds exactly these layers. In the abstract the two
+supplies lose their M8 straps over the pool (5 of VDD and 6 of VSS), while the
+M9 straps, the signal pins and the obstructions stay. ``make views`` compares
+the new abstract with revision B's and lets the straps differ only inside the
+pool's grid area, (64.672, 95.136) to (76.488, 167.76). The grade's abstract
+has the same M8 straps again, so the grade's slot comparison covers M8 once
+more.
+
+Expected drop
+~~~~~~~~~~~~~
+
+The estimate before routing (``make ir-estimate``) on the database with the
+whole of C3 over the pool fell from 36.4 to 13.5 mV on VDD and from 28.6 to
+6.6 mV on VSS at the pool macros, 37% and 23% of the old figures. Applied to
+sign-off's 19.9 and 14.2 mV, that gives about 7 mV and 3 mV at the pool,
+below the next macros in sign-off's map of revision B: 9.1 mV on VDD at the
+queue-pair state macro and 8.3 mV on VSS at the work-request FIFO's macro. We
+therefore expected about 1.3% on VDD and 1.2% on VSS, with the worst point
+leaving the pool. Sign-off measured 1.33% on VDD, still at the even pool
+macro, and 1.18% on VSS at the work-request FIFO's macro (R23).
+
+The next base
+~~~~~~~~~~~~~
+
+Revision B's ECO left two figures that a metal-only change cannot move: the
+clock skew rose from 36 to 71 ps and the port skew from 20 to 48 ps (limit
+62.5), from the third record's own tree, and the longest scan chain from 797
+to 959 flops. A next base would build the clock tree with the third record's
+gate in the clock stage, so that the tree builder balances it with the other
+two, and would stitch the 12 core chains again by location over all 9,241
+flops, about 770 flops each.

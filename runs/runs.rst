@@ -275,6 +275,30 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - 123, incremental, incremental, 106
      - 0
      - 6,248 um2, 6,254 um2, 6,535 um2, 6,656 um2
+   * - R23 attempt 3, the free pool's grid on revision B's layout, the router mending wires in place
+     - grid change; M1 and V1 changed on 6 nets
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 6,535 um2
+   * - R23 attempt 5, other nets held
+     - grid change; sign-off frozen failed on M1 and V1 (9 nets)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 6,535 um2
+   * - R23, the free pool's grid on the delivered layout signed off with record
+     - GDS, sign-off; SIGNOFF PASS, figures recorded
+     - +44.2 ps
+     - 0
+     - +8.3 ps
+     - none
+     - 0
+     - 6,535 um2
 
 The last release row is the release that the README reports, the frozen design
 first, the late change second, revision B on the delivered layout third and
