@@ -539,7 +539,7 @@ grid-signoff:
 	sed 's|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/rtl/files.f > $(GRID_BUILD)/rtl.f
 	sed -e 's|^+incdir+|+incdir+$(REVB_BUILD)/src/|' -e '/^+/!s|^|$(REVB_BUILD)/src/|' $(REVB_BUILD)/src/tb/files.f > $(GRID_BUILD)/tb.f
 	scripts/four_state_check.sh $(GRID_BUILD)/rtl.f $(GRID_BUILD)/sim/four_state $(GRID_BUILD)/tb.f
-	$(GRID_SIGNOFF) --early $(REVB_LAYOUT)/final.odb --out $(GRID_BUILD)/signoff-early
+	$(GRID_SIGNOFF) --early $(REVB_LAYOUT)/final.def --out $(GRID_BUILD)/signoff-early
 	$(MAKE) grid-gds grid-compare
 	$(GRID_SIGNOFF) --out $(GRID_BUILD)/signoff -j $(SIGNOFF_JOBS)
 	python3 scripts/scan_shift.py --netlist $(GRID_LAYOUT)/final.v --out $(GRID_BUILD)/scan_sim --jobs $(THREADS)
