@@ -231,16 +231,16 @@ ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grid-ci 
 # SIGN-OFF
 # Every stage from a clean checkout to GDS, the whole sign-off, and the project's own checks on the
 # final layout: scan shift through every chain, clock gating, the SLVT share, the floorplan and
-# four-state checks. The same for the late change on that layout and for revision B on the late
-# change's layout, their pictures, and the hand-off views of revision B's layout, which is the one
-# delivered. The 900 MHz grade from its own synthesis to GDS, its sign-off and the same scripts, and
-# last its picture and its views.
+# four-state checks. The same for the late change on that layout, for revision B on the late change's
+# layout and for the grid change on revision B's, their pictures, and the hand-off views of the grid
+# change's layout, which is the one delivered. The 900 MHz grade from its own synthesis to GDS, its
+# sign-off and the same scripts, and last its picture and its views.
 #
 # A sign-off run of this block holds about 12 GB, and a third one beside two others ran the machine out
 # of memory (run R22), so at most two run at a time, each on SIGNOFF_BRANCH_JOBS cores. The frozen
 # design and the late change are built while the grade is; then the frozen design's sign-off and the
-# grade's follow one another, the late change's runs while revision B is built, and revision B's
-# follows both. No branch builds what another one needs.
+# grade's follow one another, the late change's runs while revision B and the grid change are built,
+# and revision B's and the grid change's run side by side last. No branch builds what another one needs.
 SIGNOFF_BRANCH_JOBS ?= 4
 .PHONY: signoff-base signoff-grade-gds signoff-first signoff-late signoff-later-build signoff-revb signoff-grid
 signoff:
@@ -577,6 +577,18 @@ views:
 	python3 scripts/check_views.py pins --table $(GRID_BUILD)/views/pins/pins.txt --def $(REVB_LAYOUT)/final.def \
 	  --order flow/pin_order.txt > $(GRID_BUILD)/views/check/slot_pins.txt || { cat $(GRID_BUILD)/views/check/slot_pins.txt; exit 1; }
 	@tail -1 $(GRID_BUILD)/views/check/slot_pins.txt
+# The timing models of the delivered layout against revision B's at each corner. The grid change routes
+# signal nets again over the pool, so its models are written again; this shows what that changed.
+.PHONY: views-models
+views-models:
+	$(MAKE) layout-views VIEWS_FROM=$(REVB_LAYOUT) VIEWS_GDS=$(REVB_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(REVB_BUILD)/views
+	for corner in $(VIEWS_CORNERS); do \
+	  python3 scripts/check_views.py models --old $(REVB_BUILD)/views/lib/$(TOP)_$$corner.lib \
+	    --new $(GRID_BUILD)/views/lib/$(TOP)_$$corner.lib > $(GRID_BUILD)/views/check/models_$$corner.txt \
+	    || { cat $(GRID_BUILD)/views/check/models_$$corner.txt; exit 1; }; \
+	  echo "$$corner: $$(tail -1 $(GRID_BUILD)/views/check/models_$$corner.txt)"; \
+	done
+
 VIEWS_FROM    ?= $(BUILD)/final
 VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
 VIEWS_OUT     ?= $(BUILD)/views

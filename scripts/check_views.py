@@ -172,6 +172,49 @@ def check_liberty(args):
     return failures == 0
 
 
+def check_models(args):
+    """Two timing models of the same block: the same pins and arcs, and each table within a tolerance."""
+    for path in (args.old, args.new):
+        text = open(path).read(4000)
+        if not re.search(r'time_unit : "1ns";', text) or not re.search(r"capacitive_load_unit\(1, ?pf\);", text):
+            raise CheckError(f"{path}: expected time in ns and capacitance in pF")
+    old, new = Liberty(args.old), Liberty(args.new)
+    if set(old.pins) != set(new.pins):
+        raise CheckError(f"pins differ: {sorted(set(old.pins) ^ set(new.pins))[:5]}")
+    if not old.pins:
+        raise CheckError(f"{args.old} holds no pins")
+    differences = []
+    arcs = 0
+    for pin in sorted(old.pins):
+        differences.append((abs(new.capacitance(pin) - old.capacitance(pin)) * 1000.0, pin, "capacitance (fF)"))
+        old_arcs, new_arcs = old.arcs(pin), new.arcs(pin)
+        key = lambda arc: (arc.get("related_pin"), arc.get("timing_type"), arc["early"])
+        if sorted(map(key, old_arcs)) != sorted(map(key, new_arcs)):
+            raise CheckError(f"{pin}: the arcs differ")
+        if len(set(map(key, old_arcs))) != len(old_arcs):
+            raise CheckError(f"{pin}: two arcs with the same pin, type and condition")
+        new_by_key = {key(arc): arc for arc in new_arcs}
+        for arc in old_arcs:
+            other = new_by_key[key(arc)]
+            if set(arc["tables"]) != set(other["tables"]):
+                raise CheckError(f"{pin}: tables of {key(arc)} differ")
+            arcs += 1
+            for name, (template, values) in arc["tables"].items():
+                other_template, other_values = other["tables"][name]
+                a, b = numbers(values), numbers(other_values)
+                if template != other_template or len(a) != len(b) or not a:
+                    raise CheckError(f"{pin}: table {name} of {key(arc)} differs in shape")
+                worst = max(abs(x - y) for x, y in zip(a, b)) * 1000.0
+                differences.append((worst, pin, f"{arc['timing_type']} from {arc['related_pin']} {name} (ps)"))
+    differences.sort(reverse=True)
+    for worst, pin, what in differences[:args.show]:
+        print(f"{pin:24s} {what:52s} {worst:8.3f}")
+    beyond = [entry for entry in differences if entry[0] > args.tolerance]
+    print(f"models: {len(old.pins)} pins, {arcs} arcs, same pins and arcs; largest difference {differences[0][0]:.3f}, "
+          f"{len(beyond)} beyond {args.tolerance} (ps or fF)")
+    return not beyond
+
+
 # DEF AND LEF
 
 class Def:
@@ -534,8 +577,15 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--order", required=True)
 
+    command = commands.add_parser("models", help="two timing models of the block at one corner against each other")
+    command.add_argument("--old", required=True)
+    command.add_argument("--new", required=True)
+    command.add_argument("--tolerance", type=float, default=TIME_TOLERANCE,
+                         help="largest difference of any table entry in ps, or of a pin capacitance in fF")
+    command.add_argument("--show", type=int, default=10, help="how many of the largest differences to list")
+
     args = parser.parse_args()
-    checks = {"liberty": check_liberty, "lef": check_lef, "spef": check_spef, "sdc": check_sdc, "pins": check_pins}
+    checks = {"models": check_models, "liberty": check_liberty, "lef": check_lef, "spef": check_spef, "sdc": check_sdc, "pins": check_pins}
     try:
         ok = checks[args.command](args)
     except (CheckError, OSError, KeyError, ValueError, AttributeError) as error:
