@@ -299,9 +299,17 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - none
      - 0
      - 6,535 um2
+   * - R24, release 1.5, make signoff of all five levels from a fresh clone
+     - GDS, sign-off of all five levels; SIGNOFF PASS at each, exit status 0, 228 min 24 s
+     - +44.2 ps (delivered)
+     - 0
+     - +8.3 ps (delivered)
+     - none
+     - 0
+     - 6,535 um2 (delivered)
 
-The last release row is the release that the README reports, the frozen design
-first, the late change second, revision B on the delivered layout third and
-the 900 MHz grade last. Its figures are in
+The last release row (R24) is the release that the README reports, with five
+levels: the frozen design, the late change, revision B, the grid change on
+revision B's layout, which is the delivered one, and the 900 MHz grade. Its figures are in
 runs/signoff.csv. The grade's setup slack is at 1.111 ns, all others at
 1.25 ns.
