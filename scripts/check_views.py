@@ -174,10 +174,18 @@ def check_liberty(args):
 
 def check_models(args):
     """Two timing models of the same block: the same pins and arcs, and each table within a tolerance."""
+    units = []
     for path in (args.old, args.new):
         text = open(path).read(4000)
-        if not re.search(r'time_unit : "1ns";', text) or not re.search(r"capacitive_load_unit\(1, ?pf\);", text):
-            raise CheckError(f"{path}: expected time in ns and capacitance in pF")
+        time = re.search(r'time_unit : "1(ps|ns)";', text)
+        load = re.search(r"capacitive_load_unit ?\(1, ?(fF|pF)\);", text, re.I)
+        if not time or not load:
+            raise CheckError(f"{path}: no time unit of 1ps or 1ns, or no load unit of 1fF or 1pF")
+        units.append((time.group(1), load.group(1).lower()))
+    if units[0] != units[1]:
+        raise CheckError(f"the models use different units: {units}")
+    to_ps = 1000.0 if units[0][0] == "ns" else 1.0
+    to_ff = 1000.0 if units[0][1] == "pf" else 1.0
     old, new = Liberty(args.old), Liberty(args.new)
     if set(old.pins) != set(new.pins):
         raise CheckError(f"pins differ: {sorted(set(old.pins) ^ set(new.pins))[:5]}")
@@ -186,16 +194,18 @@ def check_models(args):
     differences = []
     arcs = 0
     for pin in sorted(old.pins):
-        differences.append((abs(new.capacitance(pin) - old.capacitance(pin)) * 1000.0, pin, "capacitance (fF)"))
-        old_arcs, new_arcs = old.arcs(pin), new.arcs(pin)
-        key = lambda arc: (arc.get("related_pin"), arc.get("timing_type"), arc["early"])
-        if sorted(map(key, old_arcs)) != sorted(map(key, new_arcs)):
+        differences.append((abs(new.capacitance(pin) - old.capacitance(pin)) * to_ff, pin, "capacitance (fF)"))
+        key = lambda arc: (str(arc.get("related_pin")), str(arc.get("timing_type")), arc["early"])
+        old_arcs, new_arcs = defaultdict(list), defaultdict(list)
+        for arc in old.arcs(pin):
+            old_arcs[key(arc)].append(arc)
+        for arc in new.arcs(pin):
+            new_arcs[key(arc)].append(arc)
+        if {k: len(v) for k, v in old_arcs.items()} != {k: len(v) for k, v in new_arcs.items()}:
             raise CheckError(f"{pin}: the arcs differ")
-        if len(set(map(key, old_arcs))) != len(old_arcs):
-            raise CheckError(f"{pin}: two arcs with the same pin, type and condition")
-        new_by_key = {key(arc): arc for arc in new_arcs}
-        for arc in old_arcs:
-            other = new_by_key[key(arc)]
+        # Arcs with the same pin, type and condition are written in the same order by the same writer.
+        pairs = [(arc, new_arcs[k][n]) for k, arcs_of_key in old_arcs.items() for n, arc in enumerate(arcs_of_key)]
+        for arc, other in pairs:
             if set(arc["tables"]) != set(other["tables"]):
                 raise CheckError(f"{pin}: tables of {key(arc)} differ")
             arcs += 1
@@ -204,8 +214,8 @@ def check_models(args):
                 a, b = numbers(values), numbers(other_values)
                 if template != other_template or len(a) != len(b) or not a:
                     raise CheckError(f"{pin}: table {name} of {key(arc)} differs in shape")
-                worst = max(abs(x - y) for x, y in zip(a, b)) * 1000.0
-                differences.append((worst, pin, f"{arc['timing_type']} from {arc['related_pin']} {name} (ps)"))
+                worst = max(abs(x - y) for x, y in zip(a, b)) * to_ps
+                differences.append((worst, pin, f"{arc.get('timing_type')} from {arc.get('related_pin')} {name} (ps)"))
     differences.sort(reverse=True)
     for worst, pin, what in differences[:args.show]:
         print(f"{pin:24s} {what:52s} {worst:8.3f}")
