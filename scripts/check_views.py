@@ -172,6 +172,21 @@ def check_liberty(args):
     return failures == 0
 
 
+def table_points(library, template, values):
+    """Each entry of a table with the point of its indices, as lookup() takes it."""
+    variables, indices = library.templates[template]
+    rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", values)]
+    for i, row in enumerate(rows):
+        for j, value in enumerate(row):
+            point = {}
+            if "variable_2" in variables:
+                point[variables["variable_1"]] = indices["index_1"][i]
+                point[variables["variable_2"]] = indices["index_2"][j]
+            else:
+                point[variables["variable_1"]] = indices["index_1"][j]
+            yield point, value
+
+
 def check_models(args):
     """Two timing models of the same block: the same pins and arcs, and each table within a tolerance."""
     units = []
@@ -212,9 +227,14 @@ def check_models(args):
             for name, (template, values) in arc["tables"].items():
                 other_template, other_values = other["tables"][name]
                 a, b = numbers(values), numbers(other_values)
-                if template != other_template or len(a) != len(b) or not a:
-                    raise CheckError(f"{pin}: table {name} of {key(arc)} differs in shape")
-                worst = max(abs(x - y) for x, y in zip(a, b)) * to_ps
+                if not a or not b:
+                    raise CheckError(f"{pin}: table {name} of {key(arc)} is empty")
+                if template == other_template and len(a) == len(b):
+                    worst = max(abs(x - y) for x, y in zip(a, b)) * to_ps
+                else:
+                    # The writer chose other index points: the new table is read at the old one's points.
+                    worst = max(abs(value - new.lookup((other_template, other_values), **point))
+                                for point, value in table_points(old, template, values)) * to_ps
                 differences.append((worst, pin, f"{arc.get('timing_type')} from {arc.get('related_pin')} {name} (ps)"))
     differences.sort(reverse=True)
     for worst, pin, what in differences[:args.show]:
