@@ -202,13 +202,23 @@ nets were routed again over the pool (R23). The DPU sees this:
      - Unchanged
    * - Timing model, netlist
      - Revision B's
-     - The same netlist; the timing model and the parasitics are written
-       again from the new layout
+     - The same netlist. The timing model has the same pins and arcs; at SS
+       15 table entries differ by more than 3 ps, up to 8.1 ps, on a few
+       transport write-data and ring bits (R24)
+   * - Pins and pin order
+     - As placed
+     - Unchanged (R24)
 
 The timing views are written again from the new layout, and ``make views``
-checks them against it. The abstract and the pin table are compared with
-revision B's layout in the same run, and differ only in those M8 straps. The
-supply landing points of the DPU grid stay where they were.
+checks them against it (R24). The abstract and the pin table are compared
+with revision B's layout in the same run, and differ only in those M8
+straps. ``make views-models`` compares the timing models with revision B's
+at each corner: the arcs are the same, but the values are not the same
+within 3 ps (largest 8.1 ps at SS, 14.5 ps at TT where the new table is read
+at the old one's index points, 3.8 ps at FF; runs/r24_release.rst). The DPU
+should time the block again with the new models rather than take them as
+revision B's. The supply landing points of the DPU grid stay where they
+were.
 
 The 900 MHz grade
 -----------------

@@ -147,10 +147,46 @@ M9 compared and no area allowed::
     lef: 1628 signal pins, size 266.382 x 167.13 um, 0 faults
     pins: 1628 pins, 0 faults
 
+Timing models against revision B's
+----------------------------------
+
+After the run, ``make views-models`` in the release clone wrote revision B's
+views into build/revb/views, where each passed its own checks against
+revision B's layout. The model comparison of commit 7cf4da4 (``check_views.py
+models``, the one that the target calls) then compared revision B's timing
+models with the delivered layout's at each corner. The pins and arcs are the
+same (1,628 pins, 3,016 arcs); the values are not. The largest differences,
+and the count beyond the 3 ps that the views' own check allows between a model
+and the block::
+
+    SS
+    tp_wr_data[77]           rising_edge from clk cell_rise (ps)                     8.060
+    ring_in_data[29]         setup_rising from ring_clk rise_constraint (ps)         7.000
+    ring_in_data[29]         setup_rising from ring_clk fall_constraint (ps)         6.340
+    models: 1628 pins, 3016 arcs, same pins and arcs; largest difference 8.060, 15 beyond 3.0 (ps or fF)
+    TT
+    tp_wr_data[65]           rising_edge from clk cell_rise (ps)                    14.450
+    tp_wr_data[75]           rising_edge from clk cell_rise (ps)                    13.090
+    ring_in_data[29]         setup_rising from ring_clk rise_constraint (ps)         5.110
+    models: 1628 pins, 3016 arcs, same pins and arcs; largest difference 14.450, 14 beyond 3.0 (ps or fF)
+    FF
+    ring_in_data[8]          setup_rising from ring_clk rise_constraint (ps)         3.820
+    ring_in_data[29]         setup_rising from ring_clk rise_constraint (ps)         3.760
+    ring_in_data[8]          setup_rising from ring_clk fall_constraint (ps)         3.480
+    models: 1628 pins, 3016 arcs, same pins and arcs; largest difference 3.820, 5 beyond 3.0 (ps or fF)
+
+The target ends with exit status 1, a listed miss: the delivered layout's
+timing models are not revision B's within 3 ps. The differing arcs are the
+clock-to-output of a few transport write-data and ring output bits and the
+setup of two ring input bits. None of their port nets is among the rerouted
+nets; the one rerouted clock leaf net and rerouted nets inside those paths are
+the likely cause, which was not traced. Where the writer chose other index
+points (at TT and FF), the new table is read at the old table's points, so
+points beyond its last index are extrapolated, which may inflate TT's 14.5 ps.
+The comparison was seen to fail on a model of another corner and on a copy
+with one table entry moved by 5 ps, and to pass on a model against itself.
+
 Not done in this run
 --------------------
 
-- The timing models of the delivered layout were checked against that layout
-  (above), not compared with revision B's models; ``make views-models``,
-  added after the release commit, does that and was not run here.
 - CI's time is recorded in the README, from a separate run.

@@ -308,9 +308,12 @@ Open, and weak points:
 - CI runs the grid level's early sign-off run on revision B's synthesized
   netlist only; the change itself needs revision B's routed layout, so the
   stage, its comparison and its sign-off run only in `make signoff`.
-- The grid change's timing models are written again from its layout, and
-  `make views-models` compares them with revision B's (R24); they are not
-  the same files.
+- The grid change's timing models are not revision B's within 3 ps: `make
+  views-models` (R24, after the release run) finds the same pins and arcs,
+  but 15 table entries at SS beyond 3 ps (largest 8.1 ps, clock to
+  `tp_wr_data[77]`), 14 at TT (14.5 ps, read at the old table's index
+  points) and 5 at FF (3.8 ps), so the target exits 1. No port net was
+  rerouted; the cause inside those paths was not traced.
 - The patch search is a heuristic whose every edit is proved. Nothing shows
   that revision B's 1,693 cells or the late change's 144 are the least patch.
   Revision B's patch keeps 682 registers under their late-change names, so the
