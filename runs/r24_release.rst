@@ -189,4 +189,6 @@ with one table entry moved by 5 ps, and to pass on a model against itself.
 Not done in this run
 --------------------
 
-- CI's time is recorded in the README, from a separate run.
+- CI was not part of this run. ``.ci/run`` on commit 537ac52 passed from a
+  fresh clone with an empty HOME in 20 min 25 s (1,225 s), partly beside the
+  build of revision B's views.

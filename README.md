@@ -113,7 +113,7 @@ comparison are part of `make signoff`. For the 900 MHz grade: the flow through
 global placement with its checks, equivalence with revision B's sources and
 the early sign-off run; its bench at 1.111 ns runs in its sign-off and in
 `make grade-bench`. The frozen design's bench runs in its sign-off and in
-`make bench`. CI on this release's code has not yet been timed; release 1.4's CI, without the grid level's early run, passed in 18 min 47 s.
+`make bench`. `.ci/run` on commit `537ac52`, whose code differs from the release's only in `make views-models`, a Makefile comment and the model comparison, none of which CI runs, passed from a fresh clone with an empty HOME in 20 min 25 s (the grid level's early run ended PARTIAL with 4 groups passed, as an early run does), while revision B's views were built beside it for part of the time.
 
 ## Earlier releases
 
