@@ -59,7 +59,7 @@ rebuild unchanged.
   supplies), and at most 2.0% drop on each rail, so that a third of the
   specification's 3% stays with the DPU's grid.
 
-| `appledore_nto_grid` against revision B | Revision B (R22) | Grid change (R23) |
+| `appledore_nto_grid` against revision B | Revision B (R22) | Grid change (R23, again in R24) |
 |---|---|---|
 | Drop VDD | 2.84%, at the even pool macro | 1.33% (9.3 mV), at the even pool macro |
 | Drop VSS | 2.03%, at the odd pool macro | 1.18% (8.3 mV), at the work-request FIFO's macro |
@@ -72,8 +72,8 @@ rebuild unchanged.
 The abstract of the delivered layout, compared with revision B's layout, has
 the same size, signal pins and pin order; its supply shapes differ only in the
 M8 straps over the pool (5 of VDD and 6 of VSS), inside the pool's grid area
-(64.672, 95.136) to (76.488, 167.76) um, which the comparison allows, and it
-fails without that area. The grade's abstract now agrees with the delivered
+(64.672, 95.136) to (76.488, 167.76) um, which the comparison allows (R24); R22's
+abstract against this layout failed without that area (R23). The grade's abstract now agrees with the delivered
 layout on M8 as well as M9, so that comparison covers M8 again.
 
 Release 1.5 is commit `fa13dbf`. One `make signoff` in a fresh clone of it,
