@@ -10,6 +10,9 @@ ir_drop_pct = 3.0              # static drop on each rail
 top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # power straps on M8 and M9
 
+[power]
+corner = "SS"                  # the static drop is judged at SS, 0.63 V
+
 [power.macro_mw]               # every macro counts 5 mW in the IR analysis
 fakeram_256x128 = 5.0
 fakeram_256x64 = 5.0
