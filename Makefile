@@ -242,6 +242,8 @@ ci: pytest four-state ci-flow equiv early unit bench-assertions revb-ci grid-ci 
 # grade's follow one another, the late change's runs while revision B and the grid change are built,
 # and revision B's and the grid change's run side by side last. No branch builds what another one needs.
 SIGNOFF_BRANCH_JOBS ?= 4
+# Options of every full sign-off run: --record renews runs/signoff.csv after a change that moves its figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-base signoff-grade-gds signoff-first signoff-late signoff-later-build signoff-revb signoff-grid
 signoff:
 	$(MAKE) -j2 --output-sync=target signoff-base signoff-grade-gds
@@ -262,7 +264,7 @@ signoff-first:
 	$(MAKE) grade-signoff
 
 signoff-frozen: gds four-state
-	signoff run signoff/$(TOP).toml --out build/signoff-full -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final/final.v
 	$(MAKE) clock-gating
 	python3 scripts/check_vt.py $(BUILD)/final/final.def
@@ -406,7 +408,7 @@ doc/late_change.png: $(ECO_FROZEN)/final/final.def $(ECO_LAYOUT)/final.def flow/
 late-change-picture: doc/late_change.png
 
 eco-signoff: eco-gds eco-compare
-	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_BUILD) -D frozen=$(ECO_FROZEN) --out $(ECO_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --out $(ECO_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(ECO_LAYOUT)/final.v
 	python3 scripts/check_vt.py $(ECO_LAYOUT)/final.def
@@ -448,7 +450,7 @@ revb-signoff: revb-four-state
 	signoff run signoff/$(TOP)_revb.toml --early $(REVB_BUILD)/patch/patched.v -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) \
 	  --out $(REVB_BUILD)/signoff-early
 	$(MAKE) revb-flow REVB_GOAL="eco-gds eco-compare"
-	signoff run signoff/$(TOP)_revb.toml -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) --out $(REVB_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP)_revb.toml -D revb=$(REVB_BUILD) -D eco=$(ECO_BUILD) --out $(REVB_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/scan_shift.py --netlist $(REVB_LAYOUT)/final.v --out $(REVB_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(REVB_LAYOUT)/final.v
 	python3 scripts/check_vt.py $(REVB_LAYOUT)/final.def
@@ -541,7 +543,7 @@ grid-signoff:
 	scripts/four_state_check.sh $(GRID_BUILD)/rtl.f $(GRID_BUILD)/sim/four_state $(GRID_BUILD)/tb.f
 	$(GRID_SIGNOFF) --early $(REVB_LAYOUT)/final.def --out $(GRID_BUILD)/signoff-early
 	$(MAKE) grid-gds grid-compare
-	$(GRID_SIGNOFF) --out $(GRID_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	$(GRID_SIGNOFF) --out $(GRID_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/scan_shift.py --netlist $(GRID_LAYOUT)/final.v --out $(GRID_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(GRID_LAYOUT)/final.v
 	python3 scripts/check_vt.py $(GRID_LAYOUT)/final.def
@@ -667,7 +669,7 @@ GRADE_PATCHES := $(ECO_PATCHES) eco/revision_b.patch eco/revision_b_bench.patch
 GRADE_SRC     := $(GRADE_BUILD)/src
 GRADE_FLOW    ?= flow/grade_900.tcl
 GRADE_MAKE     = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_FUNC=$(GRADE_SDC) \
-                 SDC_ALL="$(GRADE_SDC) $(SDC_ALL)" GRADE_SETTINGS=$(GRADE_FLOW) \
+                 SDC_ALL="$(GRADE_SDC) constraints/reset_order.sdc $(SDC_ALL)" GRADE_SETTINGS=$(GRADE_FLOW) \
                  RTL="$(addprefix $(GRADE_SRC)/,$(shell cat $(GRADE_SRC)/rtl/files.f))"
 
 .PHONY: grade-src grade-flow grade-ci grade-signoff grade-views
@@ -725,7 +727,7 @@ grade-signoff: grade-src grade-four-state
 	$(GRADE_MAKE) gds
 	$(MAKE) $(GRADE_BUILD)/compare.pass
 	signoff run signoff/$(TOP)_900.toml -D grade=$(GRADE_BUILD) -D frozen=$(BUILD) \
-	  --out $(GRADE_BUILD)/signoff -j $(SIGNOFF_JOBS)
+	  --out $(GRADE_BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/scan_shift.py --netlist $(GRADE_BUILD)/final/final.v --out $(GRADE_BUILD)/scan_sim --jobs $(THREADS)
 	python3 scripts/clock_gating.py $(GRADE_BUILD)/final/final.v
 	python3 scripts/check_vt.py $(GRADE_BUILD)/final/final.def
