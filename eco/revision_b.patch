@@ -1,3 +1,109 @@
+diff -ruN a/rtl/appledore_nto.sv b/rtl/appledore_nto.sv
+--- a/rtl/appledore_nto.sv
++++ b/rtl/appledore_nto.sv
+@@ -64,6 +64,16 @@
+   logic             ring_rst_synced;
+   logic [GEN_W-1:0] generation;
+ 
++  // HANDSHAKE OUTPUTS BEFORE THE RESET GATES
++  logic             tp_cap_ready_q;
++  logic             tp_wr_valid_q;
++  logic             tp_wc_ready_q;
++  logic             nq_sqe_valid_q;
++  logic             nq_cqe_ready_q;
++  logic             nq_prp_req_ready_q;
++  logic             nq_prp_rsp_valid_q;
++  logic             ring_out_valid_q;
++
+   // CONFIGURATION
+   logic                  core_ready;
+   logic [3:0]            lba_shift;
+@@ -226,6 +236,19 @@
+     .generation      (generation)
+   );
+ 
++  // RESET GATES
++  // The flops behind these outputs clear only at the next clock edge, while each reset synchronizer
++  // asserts as soon as its pin falls. Gating with the synchronizer's output holds every handshake
++  // output low from that moment, also at power-up before the first edge.
++  assign tp_cap_ready     = tp_cap_ready_q & ~core_rst;
++  assign tp_wr_valid      = tp_wr_valid_q & ~core_rst;
++  assign tp_wc_ready      = tp_wc_ready_q & ~core_rst;
++  assign nq_sqe_valid     = nq_sqe_valid_q & ~core_rst;
++  assign nq_cqe_ready     = nq_cqe_ready_q & ~core_rst;
++  assign nq_prp_req_ready = nq_prp_req_ready_q & ~core_rst;
++  assign nq_prp_rsp_valid = nq_prp_rsp_valid_q & ~core_rst;
++  assign ring_out_valid   = ring_out_valid_q & ~ring_rst;
++
+   // CORE READY
+   // Every stream stays closed until the pool fill and the queue-pair clear have both ended.
+   always_ff @(posedge clk) begin
+@@ -249,7 +272,7 @@
+     .ring_rst_synced   (ring_rst_synced),
+     .ring_in_valid     (ring_in_valid),
+     .ring_in_data      (ring_in_data),
+-    .ring_out_valid    (ring_out_valid),
++    .ring_out_valid    (ring_out_valid_q),
+     .ring_out_data     (ring_out_data),
+     .core_ready        (core_ready),
+     .generation        (generation),
+@@ -312,7 +335,7 @@
+     .scan_en           (scan_en),
+     .core_ready        (core_ready),
+     .tp_cap_valid      (tp_cap_valid),
+-    .tp_cap_ready      (tp_cap_ready),
++    .tp_cap_ready      (tp_cap_ready_q),
+     .tp_cap_data       (tp_cap_data),
+     .tp_cap_last       (tp_cap_last),
+     .tp_cap_qp         (tp_cap_qp),
+@@ -510,7 +533,7 @@
+     .sqe_ready     (sqe_ready),
+     .sqe_data      (sqe_data),
+     .sqe_sq        (sqe_sq),
+-    .nq_sqe_valid  (nq_sqe_valid),
++    .nq_sqe_valid  (nq_sqe_valid_q),
+     .nq_sqe_ready  (nq_sqe_ready),
+     .nq_sqe_data   (nq_sqe_data),
+     .nq_sqe_sq     (nq_sqe_sq),
+@@ -524,9 +547,9 @@
+     .slot_base        (slot_base),
+     .prp_list_base    (prp_list_base),
+     .nq_prp_req_valid (nq_prp_req_valid),
+-    .nq_prp_req_ready (nq_prp_req_ready),
++    .nq_prp_req_ready (nq_prp_req_ready_q),
+     .nq_prp_req_addr  (nq_prp_req_addr),
+-    .nq_prp_rsp_valid (nq_prp_rsp_valid),
++    .nq_prp_rsp_valid (nq_prp_rsp_valid_q),
+     .nq_prp_rsp_ready (nq_prp_rsp_ready),
+     .nq_prp_rsp_data  (nq_prp_rsp_data),
+     .nq_prp_rsp_error (nq_prp_rsp_error),
+@@ -539,7 +562,7 @@
+     .scan_en      (scan_en),
+     .core_ready   (core_ready),
+     .nq_cqe_valid (nq_cqe_valid),
+-    .nq_cqe_ready (nq_cqe_ready),
++    .nq_cqe_ready (nq_cqe_ready_q),
+     .nq_cqe_data  (nq_cqe_data),
+     .cqe_valid    (cqe_valid),
+     .cqe_ready    (cqe_ready),
+@@ -611,7 +634,7 @@
+     .resp_addr    (resp_addr),
+     .resp_key     (resp_key),
+     .resp_length  (resp_length),
+-    .tp_wr_valid  (tp_wr_valid),
++    .tp_wr_valid  (tp_wr_valid_q),
+     .tp_wr_ready  (tp_wr_ready),
+     .tp_wr_data   (tp_wr_data),
+     .ev_response  (ev_response)
+@@ -623,7 +646,7 @@
+     .core_ready      (core_ready),
+     .generation      (generation),
+     .tp_wc_valid     (tp_wc_valid),
+-    .tp_wc_ready     (tp_wc_ready),
++    .tp_wc_ready     (tp_wc_ready_q),
+     .tp_wc_tag       (tp_wc_tag),
+     .tp_wc_kind      (tp_wc_kind),
+     .tp_wc_error     (tp_wc_error),
 diff -ruN a/rtl/nto_admission.sv b/rtl/nto_admission.sv
 --- a/rtl/nto_admission.sv
 +++ b/rtl/nto_admission.sv
@@ -315,6 +421,32 @@ diff -ruN a/rtl/nto_core_bridge.sv b/rtl/nto_core_bridge.sv
      end else if (finish) begin
        busy               <= 1'b0;
        acknowledge_toggle <= request_seen;
+diff -ruN a/rtl/nto_reset_ctrl.sv b/rtl/nto_reset_ctrl.sv
+--- a/rtl/nto_reset_ctrl.sv
++++ b/rtl/nto_reset_ctrl.sv
+@@ -43,8 +43,9 @@
+   );
+ 
+   // GENERATION
+-  // The generation advances in the first cycle of a core reset and clears while the ring reset
+-  // is also seen. It has no reset of its own, so a power-on needs both pins low to define it.
++  // The generation advances in the first cycle of every core reset, also one that the ring reset
++  // overlaps, and nothing returns it to a fixed value, so a completion from before any reset stays
++  // stale for the next 63 core resets. It has no reset and powers up at an arbitrary value.
+   logic core_rst_previous;
+ 
+   always_ff @(posedge clk) begin
+@@ -52,9 +53,7 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (core_rst && ring_rst_synced) begin
+-      generation <= '0;
+-    end else if (core_rst && !core_rst_previous) begin
++    if (core_rst && !core_rst_previous) begin
+       generation <= generation + 1'b1;
+     end
+   end
 diff -ruN a/rtl/nto_ring_bridge.sv b/rtl/nto_ring_bridge.sv
 --- a/rtl/nto_ring_bridge.sv
 +++ b/rtl/nto_ring_bridge.sv
