@@ -27,6 +27,9 @@ Rules for the neighbours
   has already been handed out cannot be recalled. The block drops completions
   from before the reset by their generation, but it cannot stop the engine
   from writing into a staging slot.
+- The transport and the engine return every completion before the 64th core
+  reset after its request. The 6-bit generation then repeats, so a later
+  completion would be taken as current.
 - ``ring_rst_n`` pulses last at least three ``ring_clk`` periods. ``rst_n``
   pulses should last as long. The block also detects a shorter core reset
   during a register access and answers that access with the error flag.
@@ -328,13 +331,20 @@ Abstract
 The abstract contains the 1,628 signal pins as placed, on M4 along the west
 and east edges and on M5 along the north and south edges. ``VDD`` and ``VSS``
 are given as their M8 and M9 straps. The DPU grid lands on the M9 straps,
-which are left open. M1 to M8 are obstructed over the whole block, with one
-exception: over the process and voltage monitor's keep-out (20 x 35 um) M1 to
-M4 are open, so that the top can place the monitor there and wire it. The
-opening is the keep-out's routing blockage as the database holds it. The halo of
-3 um around it is inside the block's own obstruction. M8 is obstructed
+which are left open. M1 to M8 are obstructed over the whole block, except
+for an opening on M1 to M4 over the process and voltage monitor's keep-out
+(20 x 35 um). The opening is the keep-out's routing blockage as the database
+holds it. M1 to M4 are closed all round it, the 3 um halo included, and M5 to
+M8 are closed over the whole die, the opening included. M8 is obstructed
 because, besides its straps, it holds the landing pads of the via stacks
 under the M9 straps.
+
+As the abstract stands, the top can place the monitor in the opening, where
+none of the block's obstructions overlaps it, but it cannot wire it. No wire
+or via of the top can reach a pin inside the opening, because every path
+into it crosses an obstruction. Wiring the monitor needs an abstract and a
+layout that keep a path free, through the halo on M1 to M4 or on M5 to M8
+above the opening.
 
 The abstract writer alone gives the supplies only their M9 straps and closes
 every layer over the whole die, the keep-out included, so the script replaces

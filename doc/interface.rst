@@ -188,6 +188,10 @@ host data (direction 01) wait for their RDMA READ at any time. A capsule with
 host data that finds only those 8 slots free has its beat 0 taken and its beat
 1 held until a slot is released, and every capsule behind it waits too.
 
+``CAPSULES`` counts a capsule at the handshake of its beat 1. Its LID leaves
+the pool (``STATUS.POOL_LEVEL``) when admission takes the capsule, which can
+be many cycles after beat 1, for example while the builder has no record free.
+
 Commands
 --------
 
@@ -238,7 +242,8 @@ The order of processing is as follows.
 - The SEND completion (``tp_wc_kind`` = 1) frees the LID, with or without
   ``tp_wc_error``. The RDMA WRITE is unsignalled.
 - An RDMA READ completion of the current generation whose LID has no write
-  waiting for data is dropped without effect. A SEND completion of the
+  waiting for data is dropped. Its only effect is its count in
+  ``WC_ERRORS`` when ``tp_wc_error`` is high. A SEND completion of the
   current generation for a LID without a response outstanding is outside the
   integration rules, because it would free the LID twice.
 
@@ -247,10 +252,17 @@ Identifiers and generation
 
 The CID of every submitted entry and the tag of every work request are
 {generation, LID}: the 6-bit reset generation in bits 15:10 and the LID in bits
-9:0. The generation is 0 after a reset in which ``rst_n`` and ``ring_rst_n``
-are both asserted, and advances by one (modulo 64) with every other core reset.
+9:0. The generation advances by one (modulo 64) in the first cycle of every
+core reset, whether or not the ring side is in reset too. So ``rst_n`` alone,
+both pins together, and ``rst_n`` falling shortly after ``ring_rst_n`` rises
+each advance it by one, and ``ring_rst_n`` alone leaves it unchanged. No reset
+sets it to a fixed value. The generation itself has no reset, so its value at
+power-up is arbitrary, and software reads it from ``GENERATION``.
+
 A CQE or work completion whose generation differs from the current one is
-dropped and counted in ``STALE_DROPS``. It has no other effect.
+dropped and counted in ``STALE_DROPS``. It has no other effect. Completions
+from before a core reset, including a reset of both domains, are therefore
+dropped after it.
 
 The LID pool holds all 1,024 LIDs after reset. LIDs are handed out in first-in,
 first-out order. After a reset the order is 0, 1, 2 and so on, and a freed LID
@@ -296,15 +308,22 @@ The staging slot of LID n starts at PRP1 = ``SLOT_BASE`` + n x 128 KB.
    * - larger
      - ``PRP_LIST_BASE`` + n x 256
 
-The local submission queue is chosen round-robin. The block takes the next
-queue after the last one chosen that is enabled and has room, where a queue has
-room while its occupancy is below its depth (``LSQ_CONFIG``). When no queue has
-room, the entry waits, and entries behind it wait too. A submission adds one to
-the occupancy of its queue. A CQE of the current generation subtracts one from
-the occupancy of the queue whose number is in CQE dword 2 bits 31:16, if that
-number is below ``NUM_LSQ``, and never below zero. ``nq_sqe_sq`` carries the
-queue number. After a reset the last queue chosen counts as ``NUM_LSQ`` - 1,
-so the first entry goes to the lowest enabled queue with room.
+The local submission queue of an entry is chosen round-robin when the entry is
+built, before it waits for ``nq_sqe_ready``. The block takes the next queue
+after the last one chosen that is enabled and has room, where a queue has room
+while its occupancy is below its depth (``LSQ_CONFIG``). When no queue has
+room, the entry waits, and entries behind it wait too. ``nq_sqe_sq`` carries
+the queue number. After a reset the last queue chosen counts as
+``NUM_LSQ`` - 1, so the first entry goes to the lowest enabled queue with room.
+
+The choice adds one to the occupancy of the queue, so ``OCCUPANCY`` also
+counts entries that still wait on ``nq_sqe``, which ``SUBMISSIONS`` does not
+count yet. A CQE of the current generation subtracts one from the occupancy of
+the queue whose number is in CQE dword 2 bits 31:16, if that number is below
+``NUM_LSQ``, and never below zero. An entry keeps its queue while it waits,
+also across a later ``LSQ_CONFIG`` write that disables the queue or lowers its
+depth. After disabling a queue, software waits until its ``OCCUPANCY`` reads 0
+before the engine deletes it.
 
 PRP list reads
 --------------
@@ -336,6 +355,10 @@ Completion entries
      - dword 3 bits 15:0
    * - Status field
      - dword 3 bits 31:17 (bit 16 is the phase tag, ignored)
+
+CQEs taken on ``nq_cqe`` wait in a completion FIFO. A CQE is counted in
+``COMPLETIONS`` or ``STALE_DROPS``, and leaves its queue's occupancy, when the
+block takes it from that FIFO, which can be many cycles after its handshake.
 
 Work requests
 -------------
@@ -497,21 +520,22 @@ address is ignored and answered with the error flag. Counters count modulo
      - ``QP_COMMAND``
      - RW
      - bits 7:0 queue pair, bit 8 ``WRITE``, bits 12:9 field mask (``HEAD``,
-       ``SIZE``, ``SQID``, ``ENABLE`` from bit 9 up). A write starts one access
-       to the queue-pair state, and its ring response follows the access.
+       ``SIZE``, ``SQID``, ``ENABLE`` from bit 9 up), reset 0. A write starts
+       one access to the queue-pair state, and its ring response follows the
+       access. A read returns bits 12:0 as last written.
    * - 024h
      - ``QP_DATA_LO``
      - RW
-     - bits 15:0 ``HEAD``, bits 31:16 ``SIZE``. Written data for the access,
-       and the word read back after every access.
+     - bits 15:0 ``HEAD``, bits 31:16 ``SIZE``, reset 0. Written data for
+       the access, and the word read back after every access.
    * - 028h
      - ``QP_DATA_HI``
      - RW
-     - bits 15:0 ``SQID``, bit 16 ``ENABLE``, as for ``QP_DATA_LO``
+     - bits 15:0 ``SQID``, bit 16 ``ENABLE``, reset 0, as for ``QP_DATA_LO``
    * - 030h
      - ``CAPSULES``
      - RO
-     - capsules accepted
+     - capsules taken, counted at the handshake of beat 1
    * - 034h
      - ``SUBMISSIONS``
      - RO
@@ -548,7 +572,8 @@ address is ignored and answered with the error flag. Counters count modulo
      - ``LSQ_CONFIG[i]``
      - RW
      - local submission queue i, for i below ``NUM_LSQ``: bits 10:0 ``DEPTH``
-       (reset 0), bit 15 ``ENABLE`` (reset 0), bits 26:16 ``OCCUPANCY`` (RO)
+       (reset 0), bit 15 ``ENABLE`` (reset 0), bits 26:16 ``OCCUPANCY`` (RO,
+       entries chosen for the queue and not yet completed)
 
 A queue-pair write changes only the fields that its mask selects. ``HEAD`` and
 ``SIZE`` change only if ``ENABLE`` was 0 before the write. A read (bit 8 low)
@@ -630,14 +655,24 @@ Resets
        frame in flight is lost and gets no response. An access already handed
        to the core completes there, once, and the command flow runs on.
    * - both together
-     - As ``rst_n`` alone, but the generation becomes 0.
+     - The effects of both rows above. The generation advances as for ``rst_n``
+       alone.
+
+An ``rst_n`` pulse that starts within two ``clk`` cycles after the previous
+one ends continues the same core reset.
+
+Every ``tp_`` and ``nq_`` ready and valid output (``tp_cap_ready``,
+``tp_wr_valid``, ``tp_wc_ready``, ``nq_sqe_valid``, ``nq_cqe_ready``,
+``nq_prp_req_ready``, ``nq_prp_rsp_valid``) is low from the moment ``rst_n`` is
+low until the core leaves reset. The outputs follow the pin asynchronously,
+without waiting for a ``clk`` edge, also at power-up before the first edge.
+In the same way ``ring_out_valid`` is low from the moment ``ring_rst_n`` is low
+until the ring side leaves reset, and ``ring_in`` is ignored meanwhile.
 
 After the core leaves reset, the block clears the queue-pair state (256 cycles)
 and fills the pool (128 cycles, at the same time). Until both end,
 ``tp_cap_ready``, ``tp_wc_ready``, ``nq_cqe_ready`` and ``nq_prp_req_ready``
-stay low, ``STATUS.READY`` is 0, and register accesses wait. While the core is
-in reset every ``tp_`` and ``nq_`` ready and valid output is low. While the ring
-side is in reset ``ring_out_valid`` is low and ``ring_in`` is ignored.
+stay low, ``STATUS.READY`` is 0, and register accesses wait.
 
 Where requests meet
 -------------------
@@ -672,12 +707,14 @@ Where requests meet
      - A release and a new capsule
      - A slot released in a cycle can be taken from the next cycle on.
    * - Occupancy of a local queue
-     - A submission and a CQE for one queue in the same cycle
+     - The choice of a queue for an entry and a CQE for that queue in the
+       same cycle
      - Both count, so the occupancy is unchanged.
    * - ``LSQ_CONFIG`` and the queue choice
      - A register write and a choice in the same cycle or in the two cycles
        after it
-     - The choice may use the old value.
+     - The choice may use the old value. An entry that has its queue keeps
+       it, also when the write disables that queue or lowers its depth.
    * - ``SLOT_BASE``
      - A register write while PRP responses or RDMA WRITE requests wait at
        the outputs
@@ -694,16 +731,18 @@ Performance
 -----------
 
 With one capsule and one CQE offered every 6 cycles, each stream is taken at
-that rate, as long as the transport's RDMA READ latency T in cycles and the
-share w of writes among capsules keep w x (T + 24) at or below 336 (56 slots
-for waiting writes, one capsule each 6 cycles). A write holds its slot for 16
-cycles beyond T: from its take to the READ request, and from the READ
-completion through the slot read, the builder and the entry's release. While
-CQEs come back, the take can also wait for a resumed write on admission's
-lane, the READ request for a response on ``tp_wr``, and the resumption for
-the lane and the builder, which hold a slot up to 8 cycles longer (4 when
-every capsule is a write, so that w x (T + 20) at or below 336 then
-suffices). These allowances were measured, not proved.
+that rate, which means that every capsule and every CQE is taken within 24
+cycles of its offer. This holds as long as the transport's RDMA READ latency T
+in cycles and the share w of writes among the capsules of every window of
+T + 24 cycles keep w x (T + 24) at or below 336 (56 slots for waiting writes,
+one capsule each 6 cycles). A write holds its slot for 16 cycles beyond T:
+from its take to the READ request, and from the READ completion through the
+slot read, the builder and the entry's release. While CQEs come back, the take
+can also wait for a resumed write on admission's lane, the READ request for a
+response on ``tp_wr``, and the resumption for the lane and the builder, which
+hold a slot up to 8 cycles longer (4 when every capsule is a write, so that
+w x (T + 20) at or below 336 then suffices). These allowances were measured,
+not proved.
 
 Without contention, the first beat of a read command's entry appears on ``nq_sqe`` at most 7 cycles after the
 handshake of the capsule's last beat, and the first work request of a CQE
@@ -712,10 +751,11 @@ appears on ``tp_wr`` at most 7 cycles after the CQE's handshake.
 Late change
 -----------
 
-The late change is built as an ECO of the frozen design (see the plan). It
-refuses a capsule at once when its transfer would not fit its staging slot or
-when its queue pair is disabled. Everything in this document holds for the
-changed design too, except what this section states. The frozen design
+The late change is built as an ECO of the frozen design (see the plan), and
+revision B contains it. It refuses a capsule at once when its transfer would
+not fit its staging slot or when its queue pair is disabled. Everything in
+this document holds for the changed design too, except what this section
+states and the differences listed under Revision B. The frozen design
 processes a capsule whatever its queue pair's ``ENABLE`` says and has no limit
 on the transfer length.
 
@@ -750,15 +790,17 @@ The first that holds gives the status of the response.
   command can be oversize. A counted command whose SGL length exceeds 128 KB
   but whose transfer length does not is accepted, because only the transfer
   length enters the slot. A command without data is never oversize.
-- A refused capsule is handled as the other refusals are. It takes a LID and
-  no slot, and it gets no context, no RDMA READ and no submission. Its
-  response SEND carries the queue pair's ``HEAD`` and ``SQID`` from its own
-  access, its remote CID and the status, and the SEND's work completion frees
-  the LID. ``CAPSULES`` and ``REFUSALS`` both count it.
-- Beat 0 and beat 1 are taken under the same rules as before, so a capsule
-  that will be refused still waits for a free LID and capsule slot, and a
-  capsule with host data still waits for a write slot. A capsule taken with
-  bad framing gets its verdict like any other.
+- A refused capsule is handled as the other refusals are. It takes a LID,
+  and it gets no context, no RDMA READ and no submission. Its response SEND
+  carries the queue pair's ``SQID`` and ``HEAD`` from its own access, where
+  ``HEAD`` is the value after the capsule's own advance, and its remote CID
+  and the status. The SEND's work completion frees the LID. ``CAPSULES`` and
+  ``REFUSALS`` both count it.
+- Beat 0 and beat 1 of a capsule that will be refused are taken under the
+  rules for any other capsule. It waits for a free LID and capsule slot, and
+  a capsule with host data for a write slot. Its slot is free again once it
+  is refused. A capsule taken with bad framing gets its verdict like any
+  other.
 - Every taken capsule advances ``HEAD``, refused ones included.
 - Without contention the refusal SEND appears on ``tp_wr`` as early as an
   RDMA READ request would.
@@ -795,29 +837,31 @@ does ``SLOT_BASE``, so that the verdict and the transfer use one block size.
 Revision B
 ----------
 
-Revision B is the delivered design (the frozen RTL with the late change)
-with two changes of timing, made for the 900 MHz grade, and the core's
-refusal of a register request cut by a core reset. What is seen at the ports
-and registers is otherwise unchanged, and every rule of this document holds
-for it. The 800 MHz layouts keep the delivered RTL.
+Revision B is the delivered block, and the 900 MHz grade is built from it.
+It is the frozen RTL with the late change, two changes of timing made for the
+900 MHz grade, the core's refusal of a register request cut by a core reset,
+ready and valid outputs that drop with their reset pin, and a generation that
+no reset sets to a fixed value. Every rule of this document, with those of
+the Late change section, holds for revision B. The frozen design and the late
+change differ from it as the Late change section and this section state.
 
 Register access time
 ~~~~~~~~~~~~~~~~~~~~
 
 The node hands a request to the core in the cycle in which its data word
 arrives, and starts the response in the cycle in which the acknowledge has
-come through its synchronizer. In the delivered design each of these took one
-more ``ring_clk`` cycle. Cycle 0 below is the cycle in which the request's
-header is on ``ring_in``. The times hold when the core is out of reset and its
-fill has ended, the crossing is idle, and no frame for another node arrives
-while the response is due.
+come through its synchronizer. In the frozen design and the late change each
+of these takes one more ``ring_clk`` cycle. Cycle 0 below is the cycle in
+which the request's header is on ``ring_in``. The times hold when the core is
+out of reset and its fill has ended, the crossing is idle, and no frame for
+another node arrives while the response is due.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Revision B
-     - Delivered design
+     - Frozen design and late change
    * - Request toggled to the core (the hand-off)
      - end of cycle 1
      - end of cycle 2
@@ -838,9 +882,9 @@ while the response is due.
      - cycle 8, or 9
 
 A frame for another node that arrives while the response is due is passed
-first, and the response starts in the first cycle without one, as before. A
-request that arrives while the node has an access in progress or sends its
-response is still dropped.
+first, and the response starts in the first cycle without one. A request
+that arrives while the node has an access in progress or sends its response
+is dropped. Both hold for every design.
 
 The reset rules of this document hold, with these times made exact for both
 designs:
@@ -862,9 +906,9 @@ designs:
   epoch differs from its own, so such a request is not performed when the
   reset starts before the core takes it. A reset that starts after the core
   took it falls under the general rule: the access may be lost, and it is
-  never performed twice. The delivered design carries no epoch with the
-  request, so it can perform an access after a core reset that its response
-  reported with ``ERROR``.
+  never performed twice. The frozen design and the late change carry no epoch
+  with the request, so they can perform an access after a core reset that its
+  response reported with ``ERROR``.
 
 Builder records
 ~~~~~~~~~~~~~~~
@@ -872,20 +916,35 @@ Builder records
 A write is submitted after its RDMA READ completes. Admission then reads its
 capsule word from the slot and sends it to the builder, which reads dwords 2
 and 3 and the transfer length of the command back from the context. In the
-delivered design the builder held two records and read the context only for
-the record at its head, so a resumed write kept its record for a read round
-trip of four cycles, and a run of READ completions could hold both records
-while capsules waited for one.
+frozen design and the late change the builder holds two records and reads the
+context only for the record at its head, so a resumed write keeps its record
+for a read round trip of four cycles, and a run of READ completions can hold
+both records while capsules wait for one.
 
 In revision B the builder holds three records, and admission starts with three
 credits. A resumed write takes a credit only while two or more are free, so
 one record is always left to capsule intake. Each resumed write reads its
 context as soon as it holds a record, oldest first, and the responses return
 in the order of the reads. Records leave in the order in which they arrived,
-as before.
+in every design.
 
 The performance statement above holds for revision B also when the READ
 completions of writes arrive back to back: with one capsule and one CQE
 offered every 6 cycles and w x (T + 24) at or below 336, capsule intake does
 not wait for a builder record. Resumed writes then wait in admission, and their
 READ completions on ``tp_wc``, instead.
+
+Resets and generation
+~~~~~~~~~~~~~~~~~~~~~
+
+In the frozen design and the late change the ``tp_`` and ``nq_`` ready and
+valid outputs and ``ring_out_valid`` are registers cleared by the synchronized
+reset. Each goes low at the first edge of its clock after its reset pin falls,
+and is unknown at power-up until that edge.
+
+In those designs a core reset that sees the ring reset sets the generation to
+0, and every other core reset advances it by one. Any overlap of the two pins
+counts as a reset of both domains, and so does ``rst_n`` falling up to about
+two ``ring_clk`` cycles after ``ring_rst_n`` rises, because the core sees the
+ring reset through a synchronizer. The generation is defined at power-up only
+when both pins are low together.
