@@ -618,10 +618,12 @@ $(VIEWS_OUT)/lef/$(TOP).lef: $(VIEWS_FROM)/final.odb flow/views_abstract.tcl flo
 $(VIEWS_OUT)/netlist/$(TOP).v $(VIEWS_OUT)/pins/pins.txt: $(VIEWS_OUT)/lef/$(TOP).lef ;
 
 # Each mode's constraints written out in a session like the final stage's, with the slack of a sample
-# of paths, and read back in a second session that measures the same paths.
-$(VIEWS_OUT)/sdc/%.sdc: constraints/%.sdc $(VIEWS_FROM)/final.odb flow/views_sdc.tcl $(SDC_ALL) $(VIEWS_SCRIPTS)
+# of paths, and read back in a second session that measures the same paths. The functional mode of the
+# 800 MHz levels reads the ring reset's bound after its own file, as their sign-off does.
+VIEWS_SDC_EXTRA_func := constraints/reset_order.sdc
+$(VIEWS_OUT)/sdc/%.sdc: constraints/%.sdc $(VIEWS_FROM)/final.odb flow/views_sdc.tcl $(SDC_ALL) constraints/reset_order.sdc $(VIEWS_SCRIPTS)
 	@mkdir -p $(@D) $(VIEWS_OUT)/log $(VIEWS_OUT)/check
-	SDC_FILE=$< SDC_STANDALONE=$@ SLACK_OUT=$(VIEWS_OUT)/check/$*.original.slack $(VIEWS_ENV) \
+	SDC_FILE=$< SDC_EXTRA=$(VIEWS_SDC_EXTRA_$*) SDC_STANDALONE=$@ SLACK_OUT=$(VIEWS_OUT)/check/$*.original.slack $(VIEWS_ENV) \
 	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_OUT)/log/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/log/sdc_$*.log; exit 1; }
 
 $(VIEWS_OUT)/check/sdc_%.txt: $(VIEWS_OUT)/sdc/%.sdc

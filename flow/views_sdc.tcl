@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] common.tcl]
 set env(STAGE_IN) $env(VIEWS_FROM)/final.odb
 read_layout_corners
 read_built_constraints
+if {[info exists env(SDC_EXTRA)] && $env(SDC_EXTRA) ne ""} {
+  read_sdc $env(SDC_EXTRA)
+}
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM)/rcx_patterns.rules
 
 # STANDALONE CONSTRAINTS
