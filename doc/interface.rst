@@ -465,8 +465,10 @@ Each of the 256 queue pairs has a 64-bit state word.
 Every accepted capsule advances ``HEAD`` of its queue pair by one, to 0 when it
 reaches ``SIZE``. A ``HEAD`` written at or above ``SIZE`` therefore counts on
 to the 16-bit wrap. Every response reads ``HEAD`` and ``SQID`` of its queue pair.
-In this version a capsule is processed whatever the ``ENABLE`` bit says. Every
-core reset clears all 256 words, so all queue pairs are disabled.
+The frozen design processes a capsule whatever the ``ENABLE`` bit says, and the
+late change and revision B refuse a capsule of a disabled queue pair (see Late
+change). Every core reset clears all 256 words, so all queue pairs are
+disabled.
 
 Registers
 ---------
