@@ -779,12 +779,13 @@ base holds no spare cells, so a later logic fix needs a base change.
 Target
 ~~~~~~
 
-The specification allows 3% of 0.7 V, 21 mV, on each rail at the workload. Our
-drop is the block's own, with ideal sources at the DPU's landing points, and
-the DPU's grid from its bumps to those points comes on top. We leave a third
-of the budget, 7 mV, to the DPU's grid, so the block must stay within 14 mV,
-2.0% on each rail. The level's configuration holds this as its own goal
-(``ir_drop_pct`` at most 2.0), beside the locked 3%.
+The specification allows 3% of the supply on each rail at the workload, judged
+at SS, 0.63 V: 18.9 mV. Our drop is the block's own, with ideal sources at the
+DPU's landing points, and the DPU's grid from its bumps to those points comes
+on top. We leave a third of the budget, 6.3 mV, to the DPU's grid, so the
+block must stay within 12.6 mV, 2.0% on each rail. The level's configuration
+holds this as its own goal (``ir_drop_pct`` at most 2.0), beside the locked
+3%.
 
 The change
 ~~~~~~~~~~
