@@ -10,12 +10,12 @@ appledore_nto,cell_area_um2,6247.94
 appledore_nto,completion_interval,4.53686
 appledore_nto,core_area_um2,43588.7
 appledore_nto,die_area_um2,44520.4
-appledore_nto,excepted_endpoints,656
-appledore_nto,exceptions,8
+appledore_nto,excepted_endpoints,657
+appledore_nto,exceptions,9
 appledore_nto,hold_slack_ns,0.005845
 appledore_nto,max_delays_ns,18.125
 appledore_nto,period_ns,1.25
-appledore_nto,power_mw,127.078
+appledore_nto,power_mw,125.951
 appledore_nto,setup_slack_ns,0.10002
 appledore_nto,synth_cells,35146
 appledore_nto,timed_endpoints,51456
@@ -64,13 +64,13 @@ appledore_nto_eco,cell_area_um2,6254.31
 appledore_nto_eco,completion_interval,4.54545
 appledore_nto_eco,core_area_um2,43588.7
 appledore_nto_eco,die_area_um2,44520.4
-appledore_nto_eco,excepted_endpoints,656
-appledore_nto_eco,exceptions,8
+appledore_nto_eco,excepted_endpoints,657
+appledore_nto_eco,exceptions,9
 appledore_nto_eco,hold_slack_ns,0.005844
 appledore_nto_eco,max_delays_ns,18.125
 appledore_nto_eco,moved_share_pct,0
 appledore_nto_eco,period_ns,1.25
-appledore_nto_eco,power_mw,125.358
+appledore_nto_eco,power_mw,124.579
 appledore_nto_eco,setup_slack_ns,0.062186
 appledore_nto_eco,synth_cells,35387
 appledore_nto_eco,timed_endpoints,51461
