@@ -655,6 +655,8 @@ class Patch:
         frozen, changed, pairing = self.frozen, self.changed, self.pairing
         self.lines.append("set block [ord::get_db_block]")
         self.all_sinks = list(self.sinks())
+        self.port_sinks = {(name, pin) for name, pin, net, old in self.all_sinks
+                           if frozen.cells[name].function is not None}
         changes = []
         for name, pin, net, old in self.all_sinks:
             verdict = pairing.equal(pairing.literal(changed, net), pairing.literal(frozen, old))
@@ -664,6 +666,9 @@ class Patch:
                 changes.append((name, pin, net, old))
         self.changes = changes
         self.rectify()
+        if self.open:
+            pins = sorted(f"{name}.{pin}" for name, pin in self.open)
+            raise PatchError(f"{len(pins)} changed pins are not mended: " + ", ".join(pins[:8]))
         for name, cell in changed.cells.items():
             if cell.function is None and name not in frozen.cells:
                 self.build(name)
@@ -948,10 +953,11 @@ class Patch:
             edit = rest
         return False
 
-    # Changed-netlist sinks that a frozen pin reaches.
+    # Changed-netlist sinks that a frozen pin reaches. The input of an output port's buffer is a sink
+    # of its own, since the port behind it has no cell.
     def reach(self, name, pin):
         cell = self.frozen.cells[name]
-        if cell.function is None:
+        if cell.function is None or (name, pin) in self.port_sinks:
             return {(name, pin)}
         if name not in self.reached:
             found = set()
@@ -966,7 +972,7 @@ class Patch:
                     if not load:
                         continue
                     load_cell = self.frozen.cells[load]
-                    if load_cell.function is None:
+                    if load_cell.function is None or (load, load_pin) in self.port_sinks:
                         found.add((load, load_pin))
                     else:
                         stack.extend(load_cell.outputs.values())
