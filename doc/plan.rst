@@ -352,10 +352,13 @@ The DPU grid lands on the block where its straps on the layer above M9 cross
 the block's M9 straps. We take those DPU straps to alternate VDD and VSS every
 12 um, so each supply lands every 24 um up the block, on every M9 wire of its
 own net. Sign-off feeds the static drop analysis at exactly these points, and
-charges each macro with the specification's 5 mW plus its Liberty power. At the
-final outline the block's own drop is 2.84% on VDD and 2.03% on VSS against 3%
-(R08, and again in the release run R11). The DPU grid's own drop to the
-landing points adds to it, so the chip's budget must allow for both levels.
+charges each macro with the specification's 5 mW plus its Liberty power, and
+judges the drop at SS, 0.63 V. The frozen layout's own drop is 3.50% (22.1 mV)
+on VDD and 2.51% (15.8 mV) on VSS, both at the free pool's macros (R25), so
+VDD is over the specification's 3%. The grid change on the delivered layout
+mends it (The free pool's grid on the delivered layout). The DPU grid's own
+drop to the landing points adds to the block's, so the chip's budget must
+allow for both levels.
 
 RTL freeze
 ----------
@@ -532,7 +535,9 @@ Grid
 ~~~~
 
 Sign-off charges each SRAM with its Liberty power plus the specification's
-5 mW. The 16 macros were charged 120.9 mW at 1.25 ns and 125.6 mW at
+5 mW. The drop figures of runs R13 to R18 in this section were judged at TT,
+0.7 V, where sign-off judged them then. At SS the grade's layout drops 1.71%
+(10.8 mV) on VDD and 1.52% (9.6 mV) on VSS (R25). The 16 macros were charged 120.9 mW at 1.25 ns and 125.6 mW at
 1.111 ns, and the rest of the block 6.2 mW and 5.2 mW, so the block's total
 rose from 127.1 mW to 130.9 mW (R16, R15). With the 800 MHz grid the grade drops
 2.997% on VDD at the free pool's even macro and 2.15% on VSS at its odd
@@ -761,7 +766,7 @@ the layout step writes before routing) gives the same drop for the late
 change and for revision B, 5.20% on VDD and 4.09% on VSS. The estimate's
 power rises from 67.8 to 70.6 mW, but the worst drop lies at the free pool's
 macros, where the patch places no cells (R21). Sign-off should therefore stay
-near the late change's 2.84% on VDD and 2.03% on VSS.
+near the late change's 3.50% on VDD and 2.51% on VSS at SS (R25).
 
 The free pool's grid on the delivered layout
 --------------------------------------------
