@@ -119,11 +119,12 @@ them. The block was analysed with those straps alternating VDD and VSS every
 18 um (VSS) above the die's south edge, on every M9 wire of its own net. A top
 grid with fewer landing points must be analysed again with the block.
 
-The block is held to a static drop of 3% per rail at its own level, with 5 mW
-for each SRAM macro. The DPU's own grid drop adds to it, so the chip budget
-must leave room for both. From release 1.5 the delivered block keeps its own
-drop within 2.0% on each rail, which leaves a third of the 3% to the DPU's
-grid. The README gives the figures of the delivered layout.
+The block is held to a static drop of 3% per rail at its own level, judged at
+SS (0.63 V, so 18.9 mV), with 5 mW for each SRAM macro. The DPU's own grid
+drop adds to it, so the chip budget must leave room for both. The delivered
+block keeps its own drop within 2.0% (12.6 mV) on each rail, which leaves a
+third of the 3% to the DPU's grid. The README gives the figures of the
+delivered layout.
 
 Late change
 -----------
@@ -180,22 +181,23 @@ condition of the interface document, which is 8 cycles tighter than release
 The free pool's grid on the delivered layout
 --------------------------------------------
 
-Release 1.5 changes the delivered layout in metal only: over the free pool's
-two macros in the north-west, the M8 straps go and a via stack joins each of
-their M4 supply pins to the M9 straps. Cells, fill, the netlist, the outline,
-the pins and their order, and the M9 straps are unchanged, and 169 signal
-nets were routed again over the pool (R23). The DPU sees this:
+From release 1.5 the delivered layout is revision B's with a metal-only
+change: over the free pool's two macros in the north-west, the M8 straps go
+and a via stack joins each of their M4 supply pins to the M9 straps. Cells,
+fill, the netlist, the outline, the pins and their order, and the M9 straps
+are revision B's, and 184 signal nets are routed again over the pool (R25).
+The DPU sees this:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (revision B)
-     - Release 1.5
-   * - Static drop at the workload, VDD and VSS
-     - 2.84% and 2.03%, at the pool macros (R22)
-     - 1.33% at the even pool macro and 1.18% at the work-request FIFO's
-       macro (R23)
+     - Revision B on the late change's layout
+     - Grid change (delivered)
+   * - Static drop at the workload at SS, VDD and VSS
+     - 3.50% and 2.51%, at the pool macros (R25)
+     - 1.67% at the even pool macro and 1.46% at the work-request FIFO's
+       macro (R25)
    * - Supply shapes in the abstract
      - M8 and M9 straps
      - The same, less 5 VDD and 6 VSS M8 straps over the pool, between
@@ -206,22 +208,62 @@ nets were routed again over the pool (R23). The DPU sees this:
    * - Timing model, netlist
      - Revision B's
      - The same netlist. The timing model has the same pins and arcs; at SS
-       15 table entries differ by more than 3 ps, up to 8.1 ps, on a few
-       transport write-data and ring bits (R24)
+       20 table entries differ by more than 3 ps, up to 20.9 ps, on a few
+       ring output bits (R25)
    * - Pins and pin order
      - As placed
-     - Unchanged (R24)
+     - Unchanged (R25)
 
-The timing views are written again from the new layout, and ``make views``
-checks them against it (R24). The abstract and the pin table are compared
+The timing views are written from the delivered layout, and ``make views``
+checks them against it (R25). The abstract and the pin table are compared
 with revision B's layout in the same run, and differ only in those M8
 straps. ``make views-models`` compares the timing models with revision B's
 at each corner: the arcs are the same, but the values are not the same
-within 3 ps (largest 8.1 ps at SS, 14.5 ps at TT where the new table is read
-at the old one's index points, 3.8 ps at FF; runs/r24_release.rst). The DPU
-should time the block again with the new models rather than take them as
-revision B's. The supply landing points of the DPU grid stay where they
-were.
+within 3 ps (largest 20.9 ps at SS, 9.2 ps at TT, 6.6 ps at FF;
+runs/r25_reset_generation.rst). The DPU must time the block with the
+delivered models rather than take them as revision B's. The supply landing
+points of the DPU grid stay where they were.
+
+Reset outputs and generation
+----------------------------
+
+From release 1.6 revision B, in the delivered layout and in the grade, drops
+its handshake outputs with the reset pins and advances the generation at every
+core reset. It is laid onto the late change's layout again, with the grid
+change on it, so the outline, the pins and their order, the macros and the
+supply straps stay, and the abstract and the pin table are checked against
+release 1.5's slot as before. The DPU sees this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - ``tp_`` and ``nq_`` ready and valid outputs, ``ring_out_valid``
+     - Low from the first clock edge after the reset pin falls, and at their
+       power-on value before the first edge
+     - Low from the moment the pin is low, also at power-up
+   * - ``GENERATION`` after power-up
+     - 0 once both pins have been low together
+     - Any value. Software reads it before it relies on it.
+   * - Generation after a reset of both domains
+     - 0
+     - One more than before, as after ``rst_n`` alone
+   * - Completions from before a reset of both domains
+     - Taken as current when the generation was 0 before the reset
+     - Dropped and counted in ``STALE_DROPS``
+   * - Timing model, netlist, GDS
+     - Release 1.5's
+     - Written again from the new layout
+   * - Functional SDC of the hand-off
+     - As the constraints
+     - One more exception, which bounds the ring reset synchronizer's output
+       into the core clock at one core period
+
+The transport and the engine may keep completions across a reset of both
+domains, as across ``rst_n`` alone. Software that took ``GENERATION`` 0 as a
+sign of power-up must not.
 
 The 900 MHz grade
 -----------------

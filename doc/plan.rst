@@ -28,7 +28,7 @@ Targets
    * - Ring clock ``ring_clk``, scan shift
      - 100 MHz, asynchronous to the core
    * - Corners
-     - SS 0.63 V 100 C for setup and hold, FF for hold, TT for power
+     - SS 0.63 V 100 C for setup, hold, power and static drop, FF for hold
    * - Port delays
      - transport 500 ps, NVMe queue engine 625 ps, ring 5 ns
    * - Threshold voltages
@@ -38,7 +38,7 @@ Targets
    * - Layers
      - signals M1 to M7, power M8 and M9
    * - Static IR drop
-     - 3% per rail, 5 mW per SRAM macro
+     - 3% per rail at SS, 5 mW per SRAM macro
    * - Sustained rate
      - one capsule and one completion every 6 cycles
    * - Latency
@@ -232,10 +232,21 @@ the toggle is in flight, plus a busy level from the core and each domain's view
 of the other's reset. The constraints bound every crossing path with a maximum
 delay and no hold check.
 
+One bound orders two crossing paths. At its first edge in a ring reset the
+ring side clears its request toggle, and the core compares the toggle one
+stage beyond its synchronizer, so the core sees the ring reset first as long
+as the reset reaches its own synchronizer no later than one core period after
+the cleared toggle reaches its. The wire from the pin to the ring reset
+synchronizer comes before both, so the path from that synchronizer's output
+into the core clock is held to one core period (``constraints/reset_order.sdc``,
+1.25 ns, and 1.111 ns in the grade, whose ring to core bound stays 1.25 ns).
+
 ``rst_n`` and ``ring_rst_n`` are each synchronized into their own domain, and
 every other flip-flop has a synchronous reset, because no ASAP7 scan flip-flop
 has an asynchronous one. The clock-gate wrapper ORs its domain's reset into the
-enable, so that gated registers see the reset.
+enable, so that gated registers see the reset. In revision B every handshake
+output is gated with its domain's synchronized reset, which asserts without a
+clock edge, so the output drops as soon as the pin falls.
 
 Every register group with an enable sits behind a clock gate whose test enable
 is ``scan_en``. Full scan uses 12 chains: 11 for ``clk`` and one for
@@ -541,7 +552,7 @@ Sign-off charges each SRAM with its Liberty power plus the specification's
 1.111 ns, and the rest of the block 6.2 mW and 5.2 mW, so the block's total
 rose from 127.1 mW to 130.9 mW (R16, R15). With the 800 MHz grid the grade drops
 2.997% on VDD at the free pool's even macro and 2.15% on VSS at its odd
-macro (R15), where the frozen layout drops 2.84% and 2.03% (R13).
+macro (R15), where the frozen layout dropped 2.84% and 2.03% at TT (R13).
 
 Two grid changes were tried at the pool macros (R14). An estimate before
 routing (``make ir-estimate``, the router's static analysis with default
@@ -573,8 +584,9 @@ Revision B
 ----------
 
 Revision B changes the RTL of the 900 MHz grade at two places that the
-grade's bench found too slow (R17). The 800 MHz frozen design and its late
-change keep their RTL. The revision is a patch on the late change's sources
+grade's bench found too slow (R17), and at two where the block broke the
+interface's reset rules (R25). The 800 MHz frozen design and its late change
+keep their RTL. The revision is a patch on the late change's sources
 (``eco/revision_b.patch``), and its tests are a bench patch of their own
 (``eco/revision_b_bench.patch``). The grade's sources are the frozen sources
 with the late change's two patches and these two.
@@ -620,6 +632,27 @@ read logic. A capsule then always finds a record, and resumed writes, at most
 one every four cycles from admission, still have two records, which hold
 them for about seven cycles each.
 
+Reset outputs and generation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake outputs came from flops with a synchronous reset, so after a
+reset pin fell they kept their value until the next clock edge, and a
+neighbour could complete a transfer with a block in reset at that edge. Each
+of the seven ``tp_`` and ``nq_`` ready and valid outputs is now ANDed at the
+top with the core reset synchronizer's output, and ``ring_out_valid`` with the
+ring's, which assert as soon as the pin falls. The gates sit between the port
+registers and the port buffers, so the synchronizer flops become registers on
+port paths too, and the port-skew check judges them with the others.
+
+The generation was set to 0 whenever the core saw the ring reset. After a
+reset of both domains at generation 0, or ``rst_n`` falling just after a ring
+reset, completions from before the reset then carried the current generation.
+It now advances in the first cycle of every core reset and has no reset, so a
+completion from before any reset is stale for the next 63 core resets, and
+its power-up value is arbitrary. Four-state runs give it a start value drawn
+from the run's seed (``tb/nto_power_on.sv``, bound only in the simulator's
+list), as silicon powers up at some value.
+
 Revision B on the delivered layout
 ----------------------------------
 
@@ -631,14 +664,14 @@ change's 55,022 instances may move, and the locked limits are the 800 MHz
 ones. The frozen design and the late change keep their sources, patches,
 scripts and configurations, and make rebuilds both unchanged. The revision
 stays one source for both grades: ``eco/revision_b.patch`` is applied as it
-is, after the late change's patches, and its RTL is not changed here.
+is, after the late change's patches.
 
 Logic difference
 ~~~~~~~~~~~~~~~~
 
 Revision B's sources were synthesized at 1.25 ns after the late change's
 synthesis choices, and the netlist patch was searched against the late
-change's routed netlist by the method of R12. Synthesis gives 36,281 cells,
+change's routed netlist by the method of R12. Synthesis gives 36,144 cells,
 9,245 of them registers, against the late change's 35,403 and 8,920.
 
 Revision B holds the builder's first two records and the ring node's write
@@ -656,20 +689,20 @@ which has no counterpart (R21).
    * - Count at 1.25 ns
      - Cells
    * - Gates of revision B's netlist with no late-change net proved equal
-     - 4,404
+     - 4,687
    * - of which every output has a late-change net proved equal or
        complementary
-     - 762
+     - 811
    * - Late-change gates with no net of revision B proved equal
-     - 3,130
+     - 3,468
    * - Sinks whose function changes
-     - 951
+     - 966
    * - Planned cells added by the patch
-     - 1,693
+     - 1,659
    * - of which registers and clock gates
      - 325 and 1
    * - Planned cells removed
-     - 820
+     - 812
 
 The added registers are the third record (322 flops), its valid and read
 flags (``filled[2]``, ``asked[1]``) and the epoch held with the request
@@ -677,7 +710,7 @@ flags (``filled[2]``, ``asked[1]``) and the epoch held with the request
 credit, and the patch mends its reset term in the late change's register. The
 third record gets a clock gate of its own, as the other two have. Layout
 repair adds buffers to these, so the goals of the level are three times the
-planned additions (5,079) and once the planned removals (820), as for the
+planned additions (4,977) and once the planned removals (812), as for the
 late change.
 
 Placement
@@ -771,11 +804,12 @@ near the late change's 3.50% on VDD and 2.51% on VSS at SS (R25).
 The free pool's grid on the delivered layout
 --------------------------------------------
 
-The delivered block drops 2.84% on VDD and 2.03% on VSS against the
-specification's 3%, both at the free pool's macros (R22). The DPU grid's drop to
-the landing points adds to the block's, so release 1.4 left the DPU 0.16
-points. Release 1.5 gives the pool macros the grid that the 900 MHz grade took
-in R18 (attempt C3) as a metal-only ECO on revision B's routed layout: no cell
+Revision B on the late change's layout drops 3.50% (22.1 mV) on VDD and 2.51%
+(15.8 mV) on VSS at SS, both at the free pool's macros (R25), so VDD is over
+the specification's 3%, and the DPU grid's own drop to the landing points adds
+to the block's. The grid change gives the pool macros the grid that the
+900 MHz grade took in R18 (attempt C3) as a metal-only ECO on revision B's
+routed layout: no cell
 is added, removed, moved or resized, fill and the base layers stay, and only
 wires and vias change. The frozen design, the late change, revision B and the
 grade rebuild unchanged, and the locked limits are the 800 MHz ones. The
@@ -828,7 +862,8 @@ Two departures from C3 follow from the routing that is already there:
   pin via. The stage routes in passes: a net whose pin vias the router moved
   is pinned for the next pass, which keeps its wire and leaves out the stacks
   that it meets, and the stage ends with the first pass that moves no pin
-  via. This left out 31 of the new stacks, on 21 pinned nets (R23).
+  via. On release 1.6's revision B layout this left out 9 of the new stacks,
+  on 4 pinned nets (R25).
 
 Nets routed again
 ~~~~~~~~~~~~~~~~~
@@ -840,7 +875,9 @@ between the stacks' pads. The stage holds every other signal net as special
 wiring while it routes, so the router can move only these 196, and it mends
 them where they lie: the rest of each wire and every pin via stay. The
 level's goal allows at most 198 nets with changed wiring, the 196 and the two
-supply nets. With 21 nets pinned, 169 signal nets were routed again (R23).
+supply nets, as counted on release 1.5's revision B layout (R23). On release
+1.6's revision B layout the new shapes meet 192 signal nets, and with 4 nets
+pinned 184 were routed again, 186 nets with the supplies (R25).
 
 Layers
 ~~~~~~
@@ -862,12 +899,11 @@ Expected drop
 The estimate before routing (``make ir-estimate``) on the database with the
 whole of C3 over the pool fell from 36.4 to 13.5 mV on VDD and from 28.6 to
 6.6 mV on VSS at the pool macros, 37% and 23% of the old figures. Applied to
-sign-off's 19.9 and 14.2 mV, that gives about 7 mV and 3 mV at the pool,
-below the next macros in sign-off's map of revision B: 9.1 mV on VDD at the
-queue-pair state macro and 8.3 mV on VSS at the work-request FIFO's macro. We
-therefore expected about 1.3% on VDD and 1.2% on VSS, with the worst point
-leaving the pool. Sign-off measured 1.33% on VDD, still at the even pool
-macro, and 1.18% on VSS at the work-request FIFO's macro (R23).
+sign-off's 22.1 and 15.8 mV at SS, that gives about 8 mV and 4 mV at the
+pool, so we expect about 1.3% on VDD, and the worst VSS point to leave the
+pool for the work-request FIFO's macro. Sign-off at SS measures 1.67%
+(10.5 mV) on VDD, still at the even pool macro, and 1.46% (9.2 mV) on VSS at
+the work-request FIFO's macro (R25), within the level's 2.0% goal.
 
 The next base
 ~~~~~~~~~~~~~
