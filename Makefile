@@ -580,16 +580,17 @@ views:
 	  --order flow/pin_order.txt > $(GRID_BUILD)/views/check/slot_pins.txt || { cat $(GRID_BUILD)/views/check/slot_pins.txt; exit 1; }
 	@tail -1 $(GRID_BUILD)/views/check/slot_pins.txt
 # The timing models of the delivered layout against revision B's at each corner. The grid change routes
-# signal nets again over the pool, so its models are written again; this shows what that changed.
+# signal nets again over the pool, so its models are written again; this shows what that changed. Every
+# corner is compared before the target fails.
 .PHONY: views-models
 views-models:
 	$(MAKE) layout-views VIEWS_FROM=$(REVB_LAYOUT) VIEWS_GDS=$(REVB_BUILD)/gds/$(TOP).gds VIEWS_OUT=$(REVB_BUILD)/views
-	for corner in $(VIEWS_CORNERS); do \
+	status=0; for corner in $(VIEWS_CORNERS); do \
 	  python3 scripts/check_views.py models --old $(REVB_BUILD)/views/lib/$(TOP)_$$corner.lib \
 	    --new $(GRID_BUILD)/views/lib/$(TOP)_$$corner.lib > $(GRID_BUILD)/views/check/models_$$corner.txt \
-	    || { cat $(GRID_BUILD)/views/check/models_$$corner.txt; exit 1; }; \
+	    || { cat $(GRID_BUILD)/views/check/models_$$corner.txt; status=1; }; \
 	  echo "$$corner: $$(tail -1 $(GRID_BUILD)/views/check/models_$$corner.txt)"; \
-	done
+	done; exit $$status
 
 VIEWS_FROM    ?= $(BUILD)/final
 VIEWS_GDS     ?= $(BUILD)/gds/$(TOP).gds
