@@ -307,9 +307,17 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - none
      - 0
      - 6,535 um2 (delivered)
+   * - R25, revision B's reset outputs and generation, the ring reset bound, the drop at SS
+     - GDS, sign-off of all five levels with record; SIGNOFF PASS for the grid change and the grade, OPEN (ir:drop/VDD at SS) for the other three
+     - +42.8 ps (delivered)
+     - 0
+     - +8.3 ps (delivered)
+     - none
+     - 0
+     - 6,535 um2 (delivered)
 
-The last release row (R24) is the release that the README reports, with five
-levels: the frozen design, the late change, revision B, the grid change on
-revision B's layout, which is the delivered one, and the 900 MHz grade. Its figures are in
+R25 is the run that the README reports for release 1.6, and R24 the last
+release run from a fresh clone, each with five levels: the frozen design, the late change, revision B, the grid change on
+revision B's layout, which is the delivered one, and the 900 MHz grade. R25's figures are in
 runs/signoff.csv. The grade's setup slack is at 1.111 ns, all others at
 1.25 ns.

@@ -13,10 +13,13 @@ layout in release 1.4, shortens each register access over the ring by two ring
 cycles, refuses a register write that a short core reset overtook, and gives
 the builder a third record, so that a run of returning RDMA READs no longer
 holds capsule intake. Release 1.5 changes, in metal only, the supply grid over
-the free pool's two macros on revision B's layout, which lowers the block's
-static drop from 2.84% to 1.33% of the supply. A 900 MHz grade of revision B
-fits the same slot: the same outline, pins and pin order, with the core clock
-at 1.111 ns.
+the free pool's two macros on revision B's layout, which brings the block's
+static drop at SS within the specification's 3%. In release 1.6 revision B
+holds every handshake output low from the moment its reset pin falls, and
+advances the reset generation at every core reset, so that completions from
+before a reset of both domains are dropped. A 900 MHz grade of revision B fits
+the same slot: the same outline, pins and pin order, with the core clock at
+1.111 ns.
 
 ![Floorplan: macros by unit, the monitor keep-out and the placed cells](doc/floorplan.png)
 
@@ -25,97 +28,105 @@ drawn from the frozen layout of run R07 (commit 5273c2c). The late change adds
 its cells east of the capsule buffer and beside the free pool
 (doc/late_change.png, drawn from the layout of run R13). Revision B's cells on
 the late change's layout are in doc/revision_b.png, drawn in the same way from
-the layout of run R22. doc/pool_grid.png shows the grid over the free pool's
-two macros before and after release 1.5's change (M8, M9 and the via stacks,
-each macro named), drawn from revision B's layout of run R22 and the grid
-change's of run R23. The 900 MHz grade's picture (doc/layout_900.png) is drawn
-as the floorplan, with each macro named, from its routed layout of run R19.
+the layout of run R25. doc/pool_grid.png shows the grid over the free pool's
+two macros before and after the grid change (M8, M9 and the via stacks, each
+macro named), drawn from revision B's and the grid change's layouts of run
+R25. The 900 MHz grade's picture (doc/layout_900.png) is drawn as the
+floorplan, with each macro named, from its routed layout of run R25.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 makes the grid change on revision B's routed layout the delivered
-800 MHz layout. Revision B dropped 2.84% on VDD against the specification's 3%,
-at the free pool's macros, which left the DPU's own grid 0.16 points. The
-900 MHz grade had fixed the same spot in R18 with via stacks at every supply
-pin and no M8 straps over the two pool macros. Release 1.5 builds that grid on
-the delivered layout as a metal-only ECO (doc/plan.rst, "The free pool's grid
-on the delivered layout"; runs/r23_pool_grid.rst) and signs it off at 800 MHz
-against the same locked limits as a fifth level, `appledore_nto_grid`. The
-frozen design, the late change, revision B and the grade keep their sources and
-rebuild unchanged.
+Release 1.6 mends two faults of revision B, which the 900 MHz grade shares,
+bounds a path that the register crossing relies on, and judges the static drop
+at SS, 0.63 V, as the specification states. The RTL and bench changes are
+revision B's patches (eco/revision_b.patch, eco/revision_b_bench.patch), so the
+delivered layout and the grade carry them; the frozen design and the late
+change keep their sources and rebuild unchanged.
 
-- The change removes 1,471 supply shapes over the two pool macros (their 11 M8
-  strap pieces, the M8 to M9 vias and the stacks under the straps) and builds
-  the grade's grid there with the same procedure, found by pattern: a stack
-  of V4 to V8 from each M4 supply pin to every M9 strap of its net. Over the
-  two macros the grid went from 68 VDD and 111 VSS stacks to 162 and 196.
-- No cell is added, removed, moved or resized; fill, the netlist, the outline,
-  the pins and their order stay, and V0, M1 and V1 are unchanged. Of the 196
-  signal nets that the new shapes meet, 169 were routed again, in place and on
-  M2 to M7 only; the other nets were held as they were. Where the router would
-  have moved a pin via, the net kept its wire and 31 stacks were left out.
-- The level's own goals, beside the locked limits: 0 cells added, removed,
-  moved and resized, at most 198 nets with changed wiring (the 196 and the two
-  supplies), and at most 2.0% drop on each rail, so that a third of the
-  specification's 3% stays with the DPU's grid.
+- Reset outputs. Every `tp_` and `nq_` ready and valid output and
+  `ring_out_valid` came from a flop with a synchronous reset, so after a reset
+  pin fell it kept its value until the next clock edge, where a neighbour saw a
+  transfer with a block in reset, and at power-up it held its power-on value
+  until the first edge. Each is now gated at the top with its domain's reset
+  synchronizer output, which asserts as soon as the pin falls.
+- Generation. The generation became 0 whenever the core saw the ring reset, so
+  after a reset of both domains at generation 0, or `rst_n` falling just after
+  a ring reset, completions from before the reset were taken as current: LIDs
+  went into the pool twice and work requests went out for commands that no
+  longer existed. The generation now advances at every core reset and has no
+  reset, so its power-up value is arbitrary and software reads it from
+  `GENERATION` (doc/interface.rst, Identifiers and generation).
+- Ring reset bound. constraints/reset_order.sdc holds the path from the ring
+  reset synchronizer's output into the core clock's registers to one core
+  period, so that the core sees a ring reset before the request toggle that the
+  ring side clears (doc/plan.rst, Clocking and resets). Every level's sign-off
+  reads it, the grade's layout too, and the delivered layout's hand-off SDC
+  carries it.
+- Drop at SS. The locked limits of both grades now judge the static drop at
+  SS. The frozen grid drops 3.50% on VDD there, at the even free-pool macro, so
+  the frozen design, the late change and revision B on the late change's
+  layout are OPEN with that one item listed in signoff/pending. The delivered
+  layout, the grid change, and the grade meet 3% on both rails.
 
-| `appledore_nto_grid` against revision B | Revision B (R22) | Grid change (R23, again in R24) |
-|---|---|---|
-| Drop VDD | 2.84%, at the even pool macro | 1.33% (9.3 mV), at the even pool macro |
-| Drop VSS | 2.03%, at the odd pool macro | 1.18% (8.3 mV), at the work-request FIFO's macro |
-| Setup at SS, hold at FF | +42.5 ps, +8.3 ps | +44.2 ps, +8.3 ps |
-| Nets rerouted (sign-off's count) |  | 171: 169 signal nets and the two supplies (goal at most 198) |
-| Cells added, removed, moved, resized |  | 0, 0, 0, 0; all 609,044 instances with fill unchanged |
-| Sign-off `frozen` |  | ports, netlist, placement, base layers, pins, pin order, outline, V0, M1, V1: 0 changes |
-| Power at the workload | 125.7 mW | 125.7 mW |
+Tests for the two faults are sub-tests of revision B's bench runs
+`core_reset` and `ring_reset` (`revb_reset_gates`, `revb_ring_gates`,
+`revb_joint_reset`, `revb_reset_after_ring`) and a power-up check in every run.
+Each fails on revision B as it was and passes on the mended RTL
+(runs/r25_reset_generation.rst). The bench learns the generation after
+power-up, and four-state runs give it a start value through a file that only
+the simulator's list binds, as silicon powers up at some value.
 
-The abstract of the delivered layout, compared with revision B's layout, has
-the same size, signal pins and pin order; its supply shapes differ only in the
-M8 straps over the pool (5 of VDD and 6 of VSS), inside the pool's grid area
-(64.672, 95.136) to (76.488, 167.76) um, which the comparison allows (R24); R22's
-abstract against this layout failed without that area (R23). The grade's abstract now agrees with the delivered
-layout on M8 as well as M9, so that comparison covers M8 again.
+The mended revision B is laid onto the late change's layout by the same ECO
+rules as before: the patch at the logic difference adds 1,659 cells and
+removes 812, is proved equal to the sources before layout, and the layout adds
+3,122 instances and removes 812 with no late-change instance moved or resized.
+The patch search first left the eight gated ports unmended without an error,
+which the proof before layout caught; the search now reaches a port buffer's
+input and stops on any pin that it leaves unmended. The grid change is then
+built on the new revision B layout, and the grade is laid out afresh.
 
-Release 1.5 is commit `fa13dbf`. One `make signoff` in a fresh clone of it,
-with an empty build folder and an empty HOME, rebuilt all five levels from the
-committed files to GDS, signed off each, ran every script of the project on
-each, drew the pictures and built the hand-off views of the delivered layout
-and of the grade in 228 min 24 s, and ended with exit status 0 (run R24,
-runs/r24_release.rst):
+Every level was built in one build folder on this machine and signed off by
+the make targets that `make signoff` calls, with the record renewed (run R25):
 
-    SIGNOFF PASS appledore_nto: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS appledore_nto_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS appledore_nto_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS appledore_nto_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS appledore_nto_grid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN appledore_nto (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN appledore_nto_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN appledore_nto_revb (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS appledore_nto_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS appledore_nto_grid: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The `lock` check compared the clone's limits with the locked copy beside its
-folder; in a checkout that stands alone it has nothing to compare. The
-`record` check passed at all five levels. The final DEFs of the frozen design,
-the late change, revision B and the grade equal, byte for byte, those of a
-rebuild of release 1.4's commit on the same machine (R24); R22's own build
-folder was lost with its machine. Later commits add `make views-models` (a
-comparison of two timing models), change a Makefile comment, and otherwise
-change only documents and run records.
+The delivered layout (`appledore_nto_grid`) and the grade are signed off. The
+frozen design, the late change and revision B on the late change's layout are
+not: each has the one open item `ir:drop/VDD`, listed in signoff/pending.
 
-CI (`make ci`, .ci/run) covers the levels as follows. For the frozen design:
-the model's tests, the four-state reset check, the unit benches, the bench with
-assertions inside the design, and the flow through global placement with its
-checks, equivalence and the early sign-off run. For the late change: nothing
-of its own; its bench runs in its sign-off. For revision B at 800 MHz: the
-bench with both bench patches under sign-off, with coverage and mutants, and
-the early sign-off run on revision B's synthesized netlist. For the grid
-change: the early sign-off run of `appledore_nto_grid`, with its own goals and
-keep list, on the same synthesized netlist. Revision B's patched netlist needs
-the late change's routed layout, and the grid change needs revision B's, which
-CI does not build, so the early runs on them, the grid stage and its
-comparison are part of `make signoff`. For the 900 MHz grade: the flow through
-global placement with its checks, equivalence with revision B's sources and
-the early sign-off run; its bench at 1.111 ns runs in its sign-off and in
-`make grade-bench`. The frozen design's bench runs in its sign-off and in
-`make bench`. `.ci/run` on commit `537ac52`, whose code differs from the release's only in `make views-models`, a Makefile comment and the model comparison, none of which CI runs, passed from a fresh clone with an empty HOME in 20 min 25 s (the grid level's early run ended PARTIAL with 4 groups passed, as an early run does), while revision B's views were built beside it for part of the time.
+| Level | Drop VDD at SS | Drop VSS at SS | Ring reset path (bound) | Setup SS, hold FF |
+|---|---|---|---|---|
+| Frozen design | 3.50% (22.1 mV), open | 2.51% (15.8 mV) | +1,036.7 ps (1,250 ps) | +100.0, +5.8 ps |
+| Late change | 3.50% (22.1 mV), open | 2.51% (15.8 mV) | +1,036.2 ps (1,250 ps) | +62.2, +5.8 ps |
+| Revision B | 3.50% (22.1 mV), open | 2.51% (15.8 mV) | +967.5 ps (1,250 ps) | +42.5, +8.3 ps |
+| Grid change (delivered) | 1.67% (10.5 mV) | 1.46% (9.2 mV) | +967.5 ps (1,250 ps) | +42.8, +8.3 ps |
+| 900 MHz grade | 1.71% (10.8 mV) | 1.52% (9.6 mV) | +753.2 ps (1,111 ps) | +48.5, +9.2 ps |
+
+The ring reset path runs from `u_reset.u_reset_sync_ring.u_stage2` to the core
+synchronizer's first flop, and its slack is sign-off's at SS. The delivered
+layout keeps the grid level's own 2.0% goal on both rails.
+
+Release 1.6 is commit `48b97ae`, whose build inputs equal those of the runs
+above; later commits change a Makefile loop of `make views-models`, documents
+and run records. `.ci/run` on commit `3a2c9fd`, whose code differs from the
+release's only in the netlist patch search, revision B's layout goals and the
+hand-off SDC, none of which CI runs, passed from a fresh clone with an empty
+HOME in 685 s.
 
 ## Earlier releases
+
+Release 1.5 is commit `fa13dbf` (run R24, runs/r24_release.rst). It made the
+grid change on revision B's routed layout the delivered layout: over the free
+pool's two macros the M8 straps went and a via stack was built at every supply
+pin, in metal only (doc/plan.rst, "The free pool's grid on the delivered
+layout"; runs/r23_pool_grid.rst). Sign-off then judged the drop at its default
+corner, TT, where the grid change lowered it from 2.84% to 1.33% on VDD. One
+`make signoff` in a fresh clone rebuilt and signed off all five levels in 228
+min 24 s, with exit status 0 and SIGNOFF PASS at each.
 
 Release 1.4 is commit `8569da2` (run R22, runs/r22_release.rst). It made
 revision B the delivered layout, laid onto the late change's routed layout as
@@ -155,40 +166,40 @@ and 85 removed, where 1.0 added 1,754 and removed 1,310
 
 ## Targets and results
 
-The frozen design's, the late change's and the grade's figures come from run
-R20 on commit `20c7c35`, release 1.3's run; the frozen, late-change and grade
-layouts rebuilt for releases 1.4 and 1.5 equal R20's byte for byte (R21, R24). Revision B's
-figures come from its sign-off in run R21 on the layout that release 1.4's
-commit builds, and its rows for `revb_builder`, `revb_ring_time` and
-`revb_rate_edge` from the sign-off bench on revision B's sources at 1.25 ns
-(`make revb-ci`, R21). The grid change's figures come from its sign-off in run
-R23 on the layout that release 1.5's commit builds; its bench rows are those of
-revision B's sources, which it keeps. The release run R24 checked every
-recorded figure again.
+Every figure below comes from run R25 (runs/r25_reset_generation.rst), which
+signed off all five levels with the build inputs of release 1.6's commit,
+except the rows for `revb_builder`, `revb_ring_time` and `revb_rate_edge`,
+which come from the sign-off bench on revision B's sources at 1.25 ns
+(`make revb-ci`, R17 and R21). The grid change's bench rows are those of
+revision B's sources, which it keeps. Power and the static drop are judged at
+SS.
 
 | Target | Specification | Frozen design | Late change (ECO) | Revision B | Grid change (delivered) | 900 MHz grade | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup | 1.25 ns at SS (grade: 1.111 ns), 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | +42.5 ps | +44.2 ps | +35.4 ps | sign-off |
-| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | +8.3 ps (FF) | +8.3 ps (FF) | +10.0 ps (FF) | sign-off |
-| Clock skew, port skew | sign-off's bars | 36 ps, 20 ps | 36 ps, 20 ps | 71 ps, 48 ps | 71 ps, 47 ps | 28 ps, 17 ps | sign-off |
-| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | 3.80 (631 in 2,400) | 3.80 (631 in 2,400) | 4.14 (580 in 2,400) | bench `workload` |
-| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | 3.82 (628 in 2,400) | 3.82 (628 in 2,400) | 4.17 (576 in 2,400) | bench `workload` |
+| Core clock, setup | 1.25 ns at SS (grade: 1.111 ns), 37 ps uncertainty, 5% derates | +100.0 ps | +62.2 ps | +42.5 ps | +42.8 ps | +48.5 ps | sign-off |
+| Hold | at SS and FF, 8 ps uncertainty | +5.8 ps (FF) | +5.8 ps (FF) | +8.3 ps (FF) | +8.3 ps (FF) | +9.2 ps (FF) | sign-off |
+| Clock skew, port skew | sign-off's bars (port skew at most 62.5 ps) | 36 ps, 20 ps | 36 ps, 20 ps | 77 ps, 54 ps | 77 ps, 54 ps | 33 ps, 16 ps | sign-off |
+| Capsule interval | at most 6 cycles | 4.43 (542 capsules in 2,400 cycles) | 4.48 (536 in 2,400) | 4.08 (588 in 2,400) | 4.08 (588 in 2,400) | 3.85 (623 in 2,400) | bench `workload` |
+| Completion interval | at most 6 cycles | 4.54 (529 in 2,400) | 4.55 (528 in 2,400) | 4.10 (586 in 2,400) | 4.10 (586 in 2,400) | 3.84 (625 in 2,400) | bench `workload` |
 | Read capsule to entry | at most 7 cycles | 5 | 5 | 5 | 5 | 5 | bench `latency` |
 | Completion to first work request | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | bench `latency` |
-| Immediate refusal | a response instead of a submission |  | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | 3 cycles, 98 of 500 refused | 3 cycles, 98 of 500 refused | 3 cycles, 97 of 500 refused | bench `late_*` |
-| Bench runs | all pass | all | all | all, with both bench patches | all, with both bench patches | all, with revision B's four tests | sign-off bench, coverage |
-| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | 49,717 placed | 49,717 placed, unchanged | 51,464 placed | sign-off |
-| SLVT share | at most 28% of cells | 1.3% | 1.3% | 1.7% | 1.7% | 3.2% | `scripts/check_vt.py` |
-| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | 53.3% routed, same outline | 53.3% routed, same outline | 53.6% routed, same outline | `scripts/check_floorplan.py` |
+| Immediate refusal | a response instead of a submission |  | 3 cycles after the last beat, 86 of 500 capsules refused in the mixed run | 3 cycles, 89 of 500 refused | 3 cycles, 89 of 500 refused | 3 cycles, 87 of 500 refused | bench `late_*` |
+| Handshake outputs after a reset pin falls | low while the domain is in reset | low from the next clock edge | low from the next clock edge | low at once, also at power-up | low at once, also at power-up | low at once, also at power-up | bench `revb_reset_gates`, `revb_ring_gates` |
+| Completions from before a reset of both domains | dropped as stale | taken as current at generation 0 | taken as current at generation 0 | 40 of 40 dropped | 40 of 40 dropped | 40 of 40 dropped | bench `revb_joint_reset`, `revb_reset_after_ring` |
+| Bench runs | all pass | all | all | all, with both bench patches | all, with both bench patches | all, with revision B's tests | sign-off bench, coverage |
+| Standard cells | about 48,000 | 47,312 placed, NUM_LSQ = 128 | 47,391 placed | 49,701 placed | 49,701 placed, unchanged | 51,626 placed | sign-off |
+| SLVT share | at most 28% of cells | 1.3% | 1.3% | 1.7% | 1.7% | 1.9% | `scripts/check_vt.py` |
+| Utilization | 53% in a 1.6:1 rectangle | 52.6% routed, core 264.222 x 164.970 um (1.60), die 44,520 um2 | 52.6% routed, same outline | 53.3% routed, same outline | 53.3% routed, same outline | 53.8% routed, same outline | `scripts/check_floorplan.py` |
 | Outline, pins, macros | unchanged by the ECO and in the grade |  | unchanged | unchanged against the late change | unchanged against revision B, and V0, M1 and V1 as well | unchanged, 1,630 pins in the same order, 16 macros in place | `scripts/compare_frozen.py`, sign-off frozen |
-| Moved instances | at most 3% (ECO) |  | 0 of 54,943 (164 added, 85 removed, none resized) | 0 of 55,022 (3,146 added, 820 removed, none resized) | 0 of 609,044 instances with fill (none added, removed or resized; metal only) | not judged: every cell is new | `scripts/compare_frozen.py`, sign-off goals |
+| Moved instances | at most 3% (ECO) |  | 0 of 54,943 (164 added, 85 removed, none resized) | 0 of 55,022 (3,122 added, 812 removed, none resized) | 0 of 609,022 instances with fill (none added, removed or resized; metal only) | not judged: every cell is new | `scripts/compare_frozen.py`, sign-off goals |
 | Layers | signals M1 to M7, power M8 and M9 | held | held | held | held | held | sign-off routing, floorplan check |
 | Keep-out | 20 x 35 um at 40% and 55%, 3 um halo, no M1 to M4 | held | held | held | held | held | floorplan check |
-| Static IR drop | 3% per rail, 5 mW per macro (grid change's own goal 2.0%) | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | 2.84% VDD, 2.03% VSS | 1.33% VDD, 1.18% VSS | 1.39% VDD, 1.23% VSS | sign-off |
-| Power at the workload |  | 127.1 mW | 125.4 mW | 125.7 mW | 125.7 mW | 131.3 mW | sign-off |
+| Static IR drop | 3% per rail at SS, 0.63 V, 5 mW per macro (grid change's own goal 2.0%) | 3.50% VDD (open), 2.51% VSS | 3.50% VDD (open), 2.51% VSS | 3.50% VDD (open), 2.51% VSS | 1.67% VDD, 1.46% VSS | 1.71% VDD, 1.52% VSS | sign-off |
+| Ring reset into the core | at most one core period from its synchronizer | +1,036.7 ps of 1,250 | +1,036.2 ps of 1,250 | +967.5 ps of 1,250 | +967.5 ps of 1,250 | +753.2 ps of 1,111 | sign-off slack |
+| Power at the workload, SS |  | 126.0 mW | 124.6 mW | 124.8 mW | 124.8 mW | 130.7 mW | sign-off |
 | DRC, LVS, router | no error | 0 deck markers beyond a stock block's, LVS clean, 0 router markers | the same | the same | the same | the same | sign-off |
 | Equivalence | the netlist proved against its RTL | proved | proved against the patched RTL, before layout and at sign-off | proved against revision B's RTL, before layout (with revision B's register names) and at sign-off | revision B's netlist, proved against its RTL at sign-off | proved against revision B's RTL | sign-off equiv |
-| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | 9,241 flops, chains of 797 to 959 | 9,241 flops, chains of 797 to 959 | 9,241 flops | `scripts/scan_shift.py` |
+| Scan | 12 chains | 8,915 flops, each chain shifted in its own clock's turn | 8,916 flops | 9,241 flops, chains of 797 to 992 | 9,241 flops, chains of 797 to 992 | 9,241 flops, chains of 826 to 827 | `scripts/scan_shift.py` |
 | Clock gating | throughout | 6,647 of 8,919 flops (74.5%) gated, every other register with its reason | 6,648 of 8,920 (74.5%) | 6,971 of 9,245 (75.4%) | 6,971 of 9,245 (75.4%) | 6,971 of 9,245 (75.4%) | `scripts/clock_gating.py` |
 | Four-state reset check | latency and core reset from unknown state | pass | not run at 1.25 ns; its sources pass at 1.111 ns (grade) | pass at 1.25 ns, revision B | pass at 1.25 ns, revision B | pass at 1.111 ns, revision B | `scripts/four_state_check.sh` |
 | Bench coverage | 90% of lines and branches | 99.6%, 99.2% | 99.6%, 99.3% | 99.6%, 99.4% | 99.6%, 99.4% | 99.6%, 99.4% | sign-off |
@@ -211,7 +222,7 @@ The late change of 1.1 against that of 1.0 (runs R11 and R13):
 | Routed utilization | 52.7% | 52.6% |
 | SLVT share | 2.0% | 1.3% |
 | Power at the workload | 125.4 mW | 125.4 mW |
-| IR drop VDD, VSS | 2.84%, 2.03% | 2.84%, 2.03% |
+| IR drop VDD, VSS, at TT | 2.84%, 2.03% | 2.84%, 2.03% |
 
 The logic difference counts every gate behind the new refusal and the free
 pool's new pop strobe, whose function changes although its structure does
@@ -236,15 +247,15 @@ of the sign-off run.
 `make views` builds, from the delivered layout (the grid change on revision
 B's layout), the GDS, an abstract LEF, a Liberty timing model at SS, TT and FF
 (each in a session with one corner), the Verilog netlist, SPEF at each corner,
-a standalone SDC for each mode and the pin order, checks each view against the
-layout, and compares the abstract and the pin table with revision B's layout,
+a standalone SDC for each mode (the functional one with the ring reset's
+bound) and the pin order, checks each view against the layout, and compares the abstract and the pin table with revision B's layout,
 whose slot it takes, letting the supply straps differ only over the free pool
 (doc/integration.rst). `make signoff` builds them into build/grid/views, and
 the 900 MHz grade's into build/g900/views, whose abstract and pin table are
 also checked against the delivered layout, on M8 and M9. `make views-models`
 writes revision B's timing models as well and compares them with the
 delivered ones at each corner. doc/integration.rst says what the DPU sees
-change from release 1.4's block, which views differ between the grades, and
+change from release to release, which views differ between the grades, and
 what the DPU changes to take the faster one.
 
 ## Status
@@ -281,41 +292,52 @@ Closed:
   metal-only keep list, the views of the delivered layout from it, the
   grade's abstract compared with it on M8 and M9 again, and sign-off of all
   five levels by one `make signoff` from a fresh clone (R24).
+- Release 1.6: revision B's handshake outputs drop with their reset pins and
+  its generation advances at every core reset, with four bench sub-tests and
+  a power-up check that fail on the previous revision B and pass now; the
+  ring reset's bound into the core, met at every level; the drop judged at SS
+  at every level; the delivered layout and the grade rebuilt and signed off
+  (R25); the interface's and integration notes' fourteen corrections.
 
 Open, and weak points:
 
+- The frozen design, the late change and revision B on the late change's
+  layout drop 3.50% (22.1 mV) on VDD at SS, at the even free-pool macro, over
+  the specification's 3%, so each ends SIGNOFF OPEN with that item in
+  signoff/pending. Their layouts keep the frozen grid, which reaches the pool
+  macros' supply pins through few stacks; the delivered layout is the grid
+  change, which drops 1.67%. The frozen design and the late change stay as
+  they are, so that make rebuilds their databases.
+- No `make signoff` from a fresh clone has ended on release 1.6's commit yet;
+  its levels were built and signed off in one build folder (R25).
+- The delivered block's port skew is 54 ps against 62.5 ps: the reset
+  synchronizer flops are now port registers too, beside revision B's third
+  record with its own clock tree (clock skew 77 ps). Its longest scan chain
+  has 992 flops against 797 in the frozen design. doc/plan.rst ("The next
+  base") says how a next base would balance both.
+- The generation has no reset, so `GENERATION` reads an arbitrary value after
+  power-up, and four-state runs need the bench-side start value; a four-state
+  run of the design alone keeps the tags unknown.
+- The grid change left out 9 of its new stacks, on 4 nets whose pin vias the
+  router would have moved. The VDD drop is still worst at the even pool macro
+  (10.5 mV, 1.67% at SS), inside the 2.0% goal.
+- The grid change's timing models are not revision B's within 3 ps: `make
+  views-models` finds the same pins and arcs, but 20 table entries at SS
+  beyond 3 ps (largest 20.9 ps, `ring_clk` to `ring_out_data[27]`), 13 at TT
+  (9.2 ps) and 8 at FF (6.6 ps), so the target exits 1. No `ring_out_data`
+  net is among those routed again; the cause was not traced.
 - The rate condition, w x (T + 24) at most 336, rests on measured waits of up
   to 8 cycles beyond T + 16 at write shares from 1/4 to 9/10 and 4 with every
   capsule a write (R21). Only the waits of the take and of the READ request
   follow from the RTL; the resumption's are measured, and bursty mixes were
-  not tried. The bench run checks the edge for all writes only, where the
-  default stimulus holds a write at most 1 cycle beyond T + 16, so a
-  regression of up to 3 cycles there would still pass; one cycle beyond the
-  edge fails.
-- The grid change left out 31 of its new stacks, where the router would
-  have moved a pin via of a net that they meet. They were chosen by the
-  router's pass order, not by their share of the current, and two VSS stacks
-  among them sit on the even pool macro's middle row. The VDD drop is still
-  worst at the even pool macro (9.3 mV, 1.33%), 0.67 points inside the 2.0%
-  goal. The frozen design's and the late change's layouts, which are no
-  longer delivered, keep 2.84% on VDD.
-- The delivered block's clock skew rose from 36 to 71 ps and its port skew
-  from 20 to 48 ps (47 ps after the grid change, limit 62.5 ps), from the
-  third record's own clock tree in revision B's ECO, and its longest scan
-  chain from 797 to 959 flops, so the shift takes 20% longer. Neither can
-  change in a metal-only change; doc/plan.rst ("The next base") says how a
-  next base would balance both.
+  not tried. The bench run checks the edge for all writes only, so a
+  regression of up to 3 cycles there would still pass. The interface's bound
+  of 24 cycles on each capsule's and CQE's wait is not measured by any run.
 - CI runs the grid level's early sign-off run on revision B's synthesized
   netlist only; the change itself needs revision B's routed layout, so the
   stage, its comparison and its sign-off run only in `make signoff`.
-- The grid change's timing models are not revision B's within 3 ps: `make
-  views-models` (R24, after the release run) finds the same pins and arcs,
-  but 15 table entries at SS beyond 3 ps (largest 8.1 ps, clock to
-  `tp_wr_data[77]`), 14 at TT (14.5 ps, read at the old table's index
-  points) and 5 at FF (3.8 ps), so the target exits 1. No port net was
-  rerouted; the cause inside those paths was not traced.
 - The patch search is a heuristic whose every edit is proved. Nothing shows
-  that revision B's 1,693 cells or the late change's 144 are the least patch.
+  that revision B's 1,659 cells or the late change's 144 are the least patch.
   Revision B's patch keeps 682 registers under their late-change names, so the
   layout's netlist names them as the late change did (`u_builder.head` holds
   record 0); the proof before layout gives them revision B's names, and
@@ -333,9 +355,26 @@ named in tools/README.rst, OpenROAD and KLayout for pictures and the GDS,
 Verilator, Python 3 with the packages in requirements.txt (pytest, and
 python-sat for the netlist patch search of the late change and of revision B), and rumur for `make model`.
 
+CI (`make ci`, .ci/run) covers the levels as follows. For the frozen design:
+the model's tests, the four-state reset check, the unit benches, the bench with
+assertions inside the design, and the flow through global placement with its
+checks, equivalence and the early sign-off run. For the late change: nothing
+of its own; its bench runs in its sign-off. For revision B at 800 MHz: the
+bench with both bench patches under sign-off, with coverage and mutants, and
+the early sign-off run on revision B's synthesized netlist. For the grid
+change: the early sign-off run of `appledore_nto_grid`, with its own goals and
+keep list, on the same synthesized netlist. Revision B's patched netlist needs
+the late change's routed layout, and the grid change needs revision B's, which
+CI does not build, so the early runs on them, the grid stage and its
+comparison are part of `make signoff`. For the 900 MHz grade: the flow through
+global placement with its checks, equivalence with revision B's sources and
+the early sign-off run; its bench at 1.111 ns runs in its sign-off and in
+`make grade-bench`. The frozen design's bench runs in its sign-off and in
+`make bench`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as described under Release 1.5: the model's tests, the four-state reset check, the unit benches, the bench's own assertions and the frozen flow through global placement with its checks, equivalence and early sign-off run; revision B's bench, coverage and mutants at 1.25 ns and its early run on its synthesized netlist; the grid level's early run on that netlist; the grade's flow through placement, equivalence and early run |
+| `make ci` | the test command: the model's tests, the four-state reset check, the unit benches, the bench's own assertions and the frozen flow through global placement with its checks, equivalence and early sign-off run; revision B's bench, coverage and mutants at 1.25 ns and its early run on its synthesized netlist; the grid level's early run on that netlist; the grade's flow through placement, equivalence and early run |
 | `make signoff` | all five levels from a clean checkout to GDS, their sign-off runs, the project's own checks on each, the pictures, and the hand-off views of the delivered layout and of the 900 MHz grade |
 | `make grid-flow` | revision B's layout and the grid change on it into build/grid/layout (`make grid-layout` the change alone, on revision B's layout as built) |
 | `make grid-gds`, `make grid-compare` | the grid change's GDS, and its comparison with revision B's layout: every cell with fill, the pins, the untouched layers and the nets routed again |
@@ -380,7 +419,7 @@ Build products go to build/, which may be a link to a cache folder.
 | eco/ | the late change as patches to the frozen sources, bench and model, revision B as two patches on top, and the rules by which revision B's registers take over the late change's |
 | tb/ | the testbench, the unit benches, the macro models and two cell models for simulation |
 | model/ | the Python reference model and the Murphi models |
-| constraints/ | the constraints by mode, and the grade's functional period |
+| constraints/ | the constraints by mode, the grade's functional period and the ring reset's bound |
 | flow/ | one layout script per stage, the layout of a change on a routed database, the grid change on a routed database, the settings, the pin order and the view scripts |
 | tools/ | the tools' make include, the synthesis script, hooks and the tool notes |
 | signoff/ | the sign-off configurations of the five levels, the locked limits and the pending list |
