@@ -848,8 +848,9 @@ We take C3's grid because it removes the cause that R18 found. An M8 strap
 blocks the stacks of the pins within about 2 um of it, so most pins had no
 stack and the macro's current ran along the 0.096 um M4 pins. The M8 straps
 over these 8.36 um macros join only M9 straps that the DPU's landing rows join
-anyway, so they carry little. In the grade it lowered the drop from 3.0% to
-1.39% on VDD and to 1.23% on VSS. Denser M8 straps or more cut columns were
+anyway, so they carry little. In the grade it lowered the drop at TT from
+3.0% to 1.39% on VDD and to 1.23% on VSS (R18). Denser M8 straps or more cut
+columns were
 tried in R14 and broke the grid or the deck's M7 width.
 
 Two departures from C3 follow from the routing that is already there:
