@@ -66,7 +66,7 @@ change keep their sources and rebuild unchanged.
   SS. The frozen grid drops 3.50% on VDD there, at the even free-pool macro, so
   the frozen design, the late change and revision B on the late change's
   layout are OPEN with that one item listed in signoff/pending. The delivered
-  layout, the grid change, and the grade meet 3% on both rails.
+  layout (the grid change) and the grade meet 3% on both rails.
 
 Tests for the two faults are sub-tests of revision B's bench runs
 `core_reset` and `ring_reset` (`revb_reset_gates`, `revb_ring_gates`,
