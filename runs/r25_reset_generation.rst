@@ -283,8 +283,9 @@ target now compares every corner before it fails. No
 CI
 --
 
-``.ci/run`` on commit 3a2c9fd passed from a fresh clone with an empty HOME in
-685 s.
+``.ci/run`` passed from a fresh clone with an empty HOME on commit 3a2c9fd in
+685 s, and on the release's commit 48b97ae in 595 s, partly beside the
+release run below.
 
 Not done
 --------

@@ -112,10 +112,8 @@ layout keeps the grid level's own 2.0% goal on both rails.
 
 Release 1.6 is commit `48b97ae`, whose build inputs equal those of the runs
 above; later commits change a Makefile loop of `make views-models`, documents
-and run records. `.ci/run` on commit `3a2c9fd`, whose code differs from the
-release's only in the netlist patch search, revision B's layout goals and the
-hand-off SDC, none of which CI runs, passed from a fresh clone with an empty
-HOME in 685 s.
+and run records. `.ci/run` on the release's commit passed from a fresh clone
+with an empty HOME in 595 s (run R25).
 
 ## Earlier releases
 
