@@ -285,12 +285,13 @@ CI
 
 ``.ci/run`` passed from a fresh clone with an empty HOME on commit 3a2c9fd in
 685 s, and on the release's commit 48b97ae in 595 s, partly beside the
-release run below.
+release run R26.
 
-Not done
---------
+Afterwards, and not done
+------------------------
 
-- No ``make signoff`` from a fresh clone had ended when these figures were
-  written.
+- The release run from a fresh clone (R26, runs/r26_release.rst) rebuilt
+  every level's final DEF equal to this run's and passed the record check at
+  every level.
 - The performance statement's bound of 24 cycles on each capsule's and CQE's
   wait is not measured by any bench run.

@@ -315,9 +315,18 @@ beyond a stock block's. Area is the standard-cell area with taps.
      - none
      - 0
      - 6,535 um2 (delivered)
+   * - R26, release 1.6, make signoff of all five levels from a fresh clone
+     - GDS, sign-off of all five levels; PASS for the grid change and the grade, OPEN (ir:drop/VDD at SS) for the other three, exit status 0, 121 min 50 s
+     - +42.8 ps (delivered)
+     - 0
+     - +8.3 ps (delivered)
+     - none
+     - 0
+     - 6,535 um2 (delivered)
 
-R25 is the run that the README reports for release 1.6, and R24 the last
-release run from a fresh clone, each with five levels: the frozen design, the late change, revision B, the grid change on
+The last release row (R26) is the release that the README reports, with its
+figures from R25, whose layouts it rebuilt byte for byte; both have five
+levels: the frozen design, the late change, revision B, the grid change on
 revision B's layout, which is the delivered one, and the 900 MHz grade. R25's figures are in
 runs/signoff.csv. The grade's setup slack is at 1.111 ns, all others at
 1.25 ns.

@@ -110,10 +110,23 @@ The ring reset path runs from `u_reset.u_reset_sync_ring.u_stage2` to the core
 synchronizer's first flop, and its slack is sign-off's at SS. The delivered
 layout keeps the grid level's own 2.0% goal on both rails.
 
-Release 1.6 is commit `48b97ae`, whose build inputs equal those of the runs
-above; later commits change a Makefile loop of `make views-models`, documents
-and run records. `.ci/run` on the release's commit passed from a fresh clone
-with an empty HOME in 595 s (run R25).
+Release 1.6 is commit `48b97ae`. One `make signoff` in a fresh clone of it,
+with an empty build folder and an empty HOME, rebuilt all five levels from the
+committed files to GDS, signed off each, ran every script of the project on
+each, drew the pictures and built the hand-off views of the delivered layout
+and of the grade in 121 min 50 s, and ended with exit status 0 (run R26,
+runs/r26_release.rst):
+
+    SIGNOFF OPEN appledore_nto (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN appledore_nto_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN appledore_nto_revb (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS appledore_nto_grid: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its `record` check passed at all five levels against R25's figures, and its
+five final DEFs equal R25's byte for byte. Later commits change a Makefile loop
+of `make views-models`, documents and run records. `.ci/run` on the release's
+commit passed from a fresh clone with an empty HOME in 595 s (R25).
 
 ## Earlier releases
 
@@ -295,7 +308,8 @@ Closed:
   a power-up check that fail on the previous revision B and pass now; the
   ring reset's bound into the core, met at every level; the drop judged at SS
   at every level; the delivered layout and the grade rebuilt and signed off
-  (R25); the interface's and integration notes' fourteen corrections.
+  (R25), and again by one `make signoff` from a fresh clone (R26); the
+  interface's and integration notes' fourteen corrections.
 
 Open, and weak points:
 
@@ -306,8 +320,6 @@ Open, and weak points:
   macros' supply pins through few stacks; the delivered layout is the grid
   change, which drops 1.67%. The frozen design and the late change stay as
   they are, so that make rebuilds their databases.
-- No `make signoff` from a fresh clone has ended on release 1.6's commit yet;
-  its levels were built and signed off in one build folder (R25).
 - The delivered block's port skew is 54 ps against 62.5 ps: the reset
   synchronizer flops are now port registers too, beside revision B's third
   record with its own clock tree (clock skew 77 ps). Its longest scan chain
